@@ -51,6 +51,19 @@ name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# The identification register (0x4350_5201) is the only source of the upper
+# half of the read data, so its zero bits there are constant outputs.
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]",
+          "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[27]",
+          "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "zero bits of the identification value in the upper half of the read data (Dammam-CPR Slice Interface, 4.1 Register map)"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
