@@ -60,6 +60,35 @@ finish: route
 	$(STAMPS) record $(RESULTS) finish
 
 # ------------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# Repairs the last setup and hold misses on the routed database of the flow
+# (flow/eco.tcl) and finishes the result to GDS as the flow variant eco, in
+# results/asap7/cpr_slice/eco. Each call starts again from the routed
+# database. Sign-off then reads it with VARIANT=eco (flow/signoff.sh) or
+# -D variant=eco. Detailed routing routes every net again (flow/eco.tcl).
+ECO_RESULTS := $(WORK_HOME)/results/asap7/cpr_slice/eco
+
+ORFS_ECO = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=eco \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: eco
+
+eco: route
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_synth.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair ECO_STEP=repair
+	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish do-gds
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

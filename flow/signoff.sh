@@ -4,14 +4,16 @@
 # Sign-off run and the project's own checks
 # ==============================================================================
 #
-# Runs on the final database that 'make flow' leaves. Every check runs, even
+# Runs on the final database that 'make flow' leaves, or with VARIANT=eco on
+# the one that 'make eco' leaves. Every check runs, even
 # after a failure, and the script exits 1 if any of them failed. A sign-off
 # verdict of OPEN (every failure on the pending list) counts as run, not as
 # passed: the pending rows are printed with the verdict.
 
 set -u
 
-results=build/cpr_slice/results/asap7/cpr_slice/base
+variant=${VARIANT:-base}
+results=build/cpr_slice/results/asap7/cpr_slice/$variant
 work=build/own_checks
 mkdir -p "$work"
 failed=""
@@ -34,7 +36,7 @@ check() {
 # ------------------------------------------------------------------------------
 
 echo "==== signoff"
-signoff run signoff/cpr_slice.toml --out build/signoff/cpr_slice -j 4 \
+signoff run signoff/cpr_slice.toml -D variant="$variant" --out build/signoff/cpr_slice -j 4 \
     > "$work/signoff.log" 2>&1
 verdict=$(tail -n 1 "$work/signoff.log")
 echo "$verdict"
@@ -66,7 +68,7 @@ check shift_power python3 tests/gatesim/run.py --netlist "$results/6_final.v" \
 check layout      openroad -python -no_splash -exit flow/check_final.py "$results/6_final.odb"
 check floorplan   openroad -python -no_splash -exit flow/check_floorplan.py "$results/6_final.odb"
 check port_clocks make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" \
-                      WORK_HOME="$PWD/build/cpr_slice" FLOW_VARIANT=base NUM_CORES=4 run \
+                      WORK_HOME="$PWD/build/cpr_slice" FLOW_VARIANT="$variant" NUM_CORES=4 run \
                       RUN_SCRIPT="$PWD/flow/check_port_clocks.tcl" RUN_LOG_NAME_STEM=check_port_clocks \
                       CHECK_ODB="$PWD/$results/6_final.odb" CHECK_SPEF="$PWD/$results/6_final.spef"
 

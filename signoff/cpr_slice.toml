@@ -11,14 +11,16 @@ design  = "design.json"
 patience = 4
 
 # A routed database of another stage can be judged with -D final=NAME, for
-# the checks that need no GDS.
+# the checks that need no GDS, and the timing ECO's result with
+# -D variant=eco (make eco).
 [vars]
-final = "6_final"
+final   = "6_final"
+variant = "base"
 
 [files]
 synth = "build/cpr_slice/results/asap7/cpr_slice/base/1_2_yosys.v"
-odb   = "build/cpr_slice/results/asap7/cpr_slice/base/$final.odb"
-gds   = "build/cpr_slice/results/asap7/cpr_slice/base/6_final.gds"
+odb   = "build/cpr_slice/results/asap7/cpr_slice/$variant/$final.odb"
+gds   = "build/cpr_slice/results/asap7/cpr_slice/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
