@@ -120,6 +120,12 @@ export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
+# Detailed routing of run full2 went from 14,275 violations after its first
+# pass to 181 after the fifth and was still near 100 after the 51st, at
+# about 6 minutes a pass. The passes are bounded, so that a run ends with a
+# database, and what is left is listed as DRC misses.
+export DETAILED_ROUTE_END_ITERATION = 15
+
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis; they get the extraction rules' values there.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

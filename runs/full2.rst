@@ -89,11 +89,24 @@ Detailed routing started at 08:37 on 8 threads, at up to 38 GB.
 
 .. table:: Detailed routing of run full2
 
-   ===========  ==================  ================
-   Iteration    Violations at end   Time
-   ===========  ==================  ================
+   ===========  ==================  ==========================
+   Iteration    Violations at end   Time or log reading
+   ===========  ==================  ==========================
    0            14,275              62 min
-   ===========  ==================  ================
+   1            1,642
+   2            965
+   3            217
+   4            181
+   41           88                  13:29
+   51           120 to 133          14:26
+   ===========  ==================  ==========================
+
+The router was still in its passes with over 100 violations when the
+working session ended, which stopped the run: detailed routing at this size
+takes over five hours on 8 threads and stalls near 100 violations. No routed
+database, GDS or final report was written, and the build folder of the run
+was not kept. Run full3 offers global routing less of M2 and M3 and bounds
+the number of passes (runs/full3.rst).
 
 4 Trials for the Next Run
 =========================

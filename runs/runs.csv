@@ -5,3 +5,6 @@ place3,2026-12-22,c6c6bd3,detailed placement with setup repair,118253,21352,58,-
 place4,2026-12-23,c6c6bd3 RTL,detailed placement with setup repair,116372,20885,56,0.0081,0.0,n/a,n/a,n/a,delay-driven ABC mapping; chains stitched; setup met with ideal clocks
 full1-cts,2026-12-23,2ced9c4,clock tree with setup and hold repair,131403,22259,60,-0.0016,-0.0016,repaired with 10 ps margin (12737 buffers),n/a,n/a,placement parasitics; clock gates and registers on separate trees
 full1-grt,2026-12-23,2ced9c4,global route without repair,131403,22259,60,-0.0812,-12.09,21 violations,0,n/a,fourth start; global-route parasitics
+full2-cts,2026-12-23,9af5f91,clock tree with setup and hold repair,127641,n/a,n/a,0.0050,0.0,repaired with 10 ps margin (9203 buffers),n/a,n/a,place4 database; one joined tree with bin buffers; placement parasitics
+full2-grt,2026-12-23,9af5f91,global route without repair,132962,21958,59,-0.1016,-12.20,-0.0037,0,n/a,both corners in one session; 362 slew violations on unbuffered test inputs
+full2-drt,2026-12-23,9af5f91,detailed route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,0,88 to 133,stopped by the end of the session at iteration 51; no routed database
