@@ -22,7 +22,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+# The SRAM pins lie on M4 along one vertical edge of each macro. At an offset
+# of 0.3 um the M5 pair stood within 0.4 um of three pin edges (x = 94.10
+# and 180.81 um), and every DRC violation that detailed routing left in run
+# full3 (132) was there, between pin wires and the grid's M4-M5 vias. At
+# 3.86 um each pair stands at least 3.3 um from the pin side of every macro
+# edge (pin edges at 0.20, 1.24, 2.30, 2.61, 4.22 and 4.53 um modulo the
+# pitch, the pair at 0.56 to 0.87 um from the die edge).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 3.86
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 0.496 -spacing 0.124 -pitch 1.24 -offset 0.3
