@@ -66,6 +66,35 @@ names  = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]"
 reason = "zero bits of the identification value in the upper half of the read data (Dammam-CPR Slice Interface, 4.1 Register map)"
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# clk and pclk are asynchronous (Dammam-CPR Carrier-Phase Recovery Slice,
+# 2.1 Clocks). Each status bit of the clk domain reaches pclk through a
+# two-flop synchronizer, the error count in Gray code (its top bit equals the
+# binary count's, which synthesis shares), and the two control bits reach clk
+# the same way (Dammam-CPR Slice Interface, 4.1 Register map).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.done", "u_mbist.fail", "u_mbist.mask", "u_regs.qam16", "u_regs.run",
+          "u_seq.errors[15]", "u_seq.errors_gray", "u_seq.idle"]
+reason = "status bits to pclk and control bits to clk, each through a two-flop synchronizer; the error count in Gray code, the BIST mask settled before done rises"
+
+# Each raw reset reaches only its domain's reset synchronizer
+# (Dammam-CPR Carrier-Phase Recovery Slice, 9 Resets).
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_pclk_reset.first_stage"]
+reason = "presetn is asserted and released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_reset.first_stage"]
+reason = "rst_n is asserted and released through the clk reset synchronizer"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
