@@ -8,3 +8,7 @@ full1-grt,2026-12-23,2ced9c4,global route without repair,131403,22259,60,-0.0812
 full2-cts,2026-12-23,9af5f91,clock tree with setup and hold repair,127641,n/a,n/a,0.0050,0.0,repaired with 10 ps margin (9203 buffers),n/a,n/a,place4 database; one joined tree with bin buffers; placement parasitics
 full2-grt,2026-12-23,9af5f91,global route without repair,132962,21958,59,-0.1016,-12.20,-0.0037,0,n/a,both corners in one session; 362 slew violations on unbuffered test inputs
 full2-drt,2026-12-23,9af5f91,detailed route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,0,88 to 133,stopped by the end of the session at iteration 51; no routed database
+full3-place,2026-12-23,a755406,detailed placement with setup repair,116254,n/a,n/a,0.0,0.0,n/a,n/a,n/a,empty build folder; synthesis to placement in 15 minutes; ideal clocks
+full3-cts,2026-12-23,9ce39e9,clock tree with setup and hold repair,127887,21244,57,-0.0055,-0.0103,repaired with 10 ps margin (2859 buffers),n/a,n/a,port registers 24.7 ps (SS); test inputs buffered; placement parasitics
+full3-grt,2026-12-23,9ce39e9,global route without repair,n/a,n/a,n/a,-0.0749,-10.51,28 violations,0,n/a,M2 0.50 M3 0.35 above 0.15; no slew violation
+full3-final,2026-12-23,9ce39e9,GDS and sign-off run,127887,21969,59,-0.0938,-1.993,-0.4855 (mbist SS); -0.0051 (func FF),0,132,first GDS; sign-off FAIL on stale pending rows (OPEN items listed); 15 router passes; all DRC at three SRAM pin edges

@@ -9,34 +9,39 @@ smooths and derotates them in a backward Rauch-Tung-Striebel pass. Firmware
 writes the gain schedules over APB. The slice is one flat level, cpr_slice,
 with ten SRAM macros, scan, memory BIST and its power grid.
 
-![Placed cpr_slice, run place4: forward filters blue, smoothers orange, bank logic green, macros grey](runs/place4_layout.png)
+![Placed cpr_slice, run full3: forward filters blue, smoothers orange, bank logic green, macros grey](runs/full3_grt_layout.png)
 
-The picture shows run place4 after detailed placement, 249.9 x 156.1 um.
+The picture shows run full3 at global route, 249.9 x 156.1 um.
 
 ## Targets and Results
 
 The targets of the specification and the measured results are listed below.
-Run full1 has reached the clock tree and global routing. Detailed routing,
-GDS and the whole sign-off run have not been completed yet, so nothing is
-signed off.
+Run full3 is the first to reach GDS and a whole sign-off run
+(runs/full3.rst). Its verdict was SIGNOFF FAIL, on eleven pending rows left
+from run full1 under which nothing failed any more (removed since); the
+checks still open are listed under Status. Nothing is signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off; placed WNS >= -0.048 ns | placed WNS +0.0081 ns (ideal clocks); after the tree and its repair -0.0016 ns, 1 endpoint (placement parasitics) | place4, full1 |
-| Hold at FF | met | repaired after the tree with a 10 ps margin (12,737 buffers); not signed off | full1 |
-| Port registers | within 30 ps of the mean arrival | clk 43.9 ps (SS) and 33.8 ps (FF) at the tap registers, pclk 21.0 ps (own check, tree database) | full1 |
-| Throughput | 4.0 symbols a cycle | 4.0 (workload run) | CI run, 2ced9c4 |
-| Size | 104,000 cells planned, at most 1.5 times that | 113,720 cells synthesized (sign-off size check passes) | place4 |
-| Outline | about 1.6:1 at 53% | 249.86 x 156.06 um die, 1.60:1, 53.0% | place4 |
-| SLVT share | at most 25% of cells | 13.8% placed, 13.2% after the tree (flow report) | place4, full1 |
-| Signal layers | M1 to M7, M8 and M9 power only | settings, pins and global routing on M2 to M7; floorplan check passes | full1 |
-| Routing | no overflow | global route: 0 overflow, 19% of tracks | full1 |
-| Scan | 16 chains on clk, 1 on pclk | 609-610 flops on clk, 158 on pclk; shift simulation through all 17 passes on the tree netlist | place4, full1 |
-| Static IR drop | 2.4% at peak load | not run | |
-| Scan shift power | recorded | 13.30 mW at TT on the tree netlist, placement parasitics (own simulation) | full1 |
-| Memory BIST on the netlist | passes | passes on the tree netlist (clean and with a planted fault) | full1 |
-| Coverage | 90% of lines and branches | 100% lines, 99.9% branches | coverage run 2026-12-23, RTL of c6c6bd3 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI run, 2ced9c4 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off | setup -93.8 ps in func and mbist at SS (59 endpoints, -1.99 ns); +152.9 ps at TT, +265.8 ps at FF; shift +4.73 ns (sign-off, extracted) | full3, 9ce39e9 |
+| Hold | met | func and shift -5.1 ps at FF (19 endpoints); mbist -485.5 ps at SS (142 endpoints, gain RAM write port) (sign-off) | full3 |
+| Port registers | within 30 ps of the mean arrival | clk 25.7 ps (SS), 18.9 ps (FF); pclk 18.6 ps, 11.9 ps (own check, final SPEF); sign-off port items pass | full3 |
+| Clock pin slew at TT | at most 60 ps | 69.4 ps on 29 of 9,909 pins (sign-off) | full3 |
+| Slew | at most 320 ps | 49 to 50 pins over, worst 417 ps (sign-off) | full3 |
+| Throughput | 4.0 symbols a cycle | 4.0 (sign-off bench, test=workload) | full3 |
+| Size | 104,000 cells planned, at most 1.5 times that | 113,710 cells synthesized, 127,887 placed (sign-off size check passes) | full3 |
+| Outline | about 1.6:1 at 53% | 249.858 x 156.060 um die, 38,993 um2, 1.601:1; 53.0% at floorplan, 59.0% final | full3 |
+| SLVT share | at most 25% of cells | 13.51% (own check, final database) | full3 |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (own check) | full3 |
+| Routing | no overflow, DRC clean | global route 0 overflow; 132 router violations and 58 shorts at three SRAM pin edges | full3 |
+| DRC, LVS | clean | 48 DRC markers in the deck's sampled windows; LVS 2 shorts, at the same pin edges | full3 |
+| Scan | 16 chains on clk, 1 on pclk | 609 to 610 flops on clk, 158 on pclk; shift simulation through all 17 passes on the final netlist | full3 |
+| Power | recorded | 81.9 mW at TT on the workload (macros 51.6 mW) (sign-off) | full3 |
+| Static IR drop | 2.4% at peak load | VDD 2.72%, VSS 2.47% at the workload (sign-off) | full3 |
+| Scan shift power | recorded | 13.30 mW at TT at 100 MHz, final SPEF (own check); the workload is 6.2 times larger | full3 |
+| Memory BIST on the netlist | passes | passes on the final netlist (clean and with a planted fault) | full3 |
+| Coverage | 90% of lines and branches | 100% lines, 99.9% branches (sign-off) | full3 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% in all, 90% in control (sign-off) | full3 |
 
 ## Status
 
@@ -47,33 +52,37 @@ test.
 Closed: the specification, interface and review table; the bit-exact
 reference model with its generated vectors; the RTL at four lanes; the
 testbench with twelve runs, a planted fault for each review finding and
-mutants in CI; constraints for func, shift and mbist that pass the early
-sign-off run in every mode; synthesis with the ABC mapping to a delay target
-(runs/place4.rst); placement with setup met at ideal clocks; scan chains
-stitched by location; the clock tree with the macro clock pins hung on it and
-setup and hold repaired; global routing without overflow.
+mutants in CI; constraints for func, shift and mbist; synthesis with the ABC
+mapping to a delay target (runs/place4.rst); placement with setup met at
+ideal clocks; scan chains stitched by location; one clock tree with the
+macro clock pins hung on it and the port registers within 30 ps; global
+routing without overflow; detailed routing bounded to 15 passes; GDS; the
+whole sign-off run and every own check on the final database (run full3).
 
-Open items, each also in signoff/pending:
+Open items, each also in signoff/pending with its figure:
 
-- Detailed routing, fill, GDS and the final report of run full1 have not
-  finished, so routing, antenna, DRC, LVS, extracted timing in every mode and
-  corner, power, IR drop and the gate-level sign-off checks have not been run
-  on a final database (runs/full1.rst).
-- The clk port registers are up to 43.9 ps from their mean arrival at SS
-  (bar 30 ps), because the ungated tap registers sit on a tree of their own
-  (runs/full1.rst).
-- The clock tree builder puts the clock gates and the registers on separate
-  trees, which leaves no common clock path to credit the derates back and
-  needed 12,737 hold buffers (runs/full1.rst). Scratch trials found a setting
-  that joins them (runs/cts_trials.rst), now in the flow for the next run.
-- The outline is computed from the synthesized area at each floorplan. With
-  the RTL and synthesis frozen it does not move, but it is not yet pinned in
-  the flow settings.
+- Routing, DRC and LVS: every router violation, DRC marker and LVS short of
+  run full3 lies at the pin edges of three SRAMs, where an M5 pair of the
+  grid stood beside the pins. The grid offset has been moved in the flow
+  (commit b2b2e3d); no routed run has it yet. Four M2 rails also touch the
+  upper SRAM row, whose edge the macro placer snaps 6 nm into a rail.
+- Setup at SS (-93.8 ps): the sequencer's slot register drives all four
+  lanes' smoother stage 3 through two buffers (135 loads), which no repair
+  on routed wires sizes. Either a repair on global-route parasitics or a
+  slot register per lane in the RTL.
+- Hold: 19 endpoints at FF in func and shift (-5.1 ps), for the ECO on the
+  routed database (make eco, not yet run on cpr_slice); mbist misses up to
+  485 ps at the gain RAM write port, whose clock branch the tree builder
+  delayed by 18 buffers and which the flow does not repair in mbist mode.
+- Clock pin slew 69.4 ps at TT on 29 pins, 49 to 50 data pins over the slew
+  limit, and 10 scan ports without a port buffer.
+- Static drop 2.72% (VDD) and 2.47% (VSS) against 2.4%, at the gain RAMs.
+- runs/signoff.csv is not recorded yet.
 - The cell count is twice the plan's 52,000 (runs/lanes.rst); LANES = 4 was
   kept for the specified throughput and ten macros.
 - At LANES = 5 lane 4 shares lane 0's bits of MBIST_MASK.
-- Four mutants in control logic survive because no reachable input shows them
-  (runs/mutants.rst).
+- Two mutants in control logic survive the sign-off run's mutant check
+  (runs/mutants.rst has the earlier four).
 
 ## Repository
 
@@ -106,7 +115,9 @@ The project needs these tools installed, and installs none of them itself:
 (`signoff run signoff/cpr_slice.toml`) and the project's own checks on the
 final database. Only SIGNOFF PASS counts as signed off. The own checks cover
 what the command does not measure, and each has a planted bad input that was
-seen to fail. They are listed in the following table.
+seen to fail. They are listed in the following table. From an empty build
+folder on 8 threads, run full3 took 121 minutes to GDS, 47 minutes for the
+sign-off command (-j 4) and 17 minutes for the own checks.
 
 | Check | Script | Bad input |
 |---|---|---|
