@@ -161,7 +161,8 @@ grid stood within 0.4 um of the pins, or straddled the edge, and the
 router's M4 pin wires met the grid's M4 to M5 vias (60 shorts, 42 spacing,
 26 end-of-line, 4 cut spacing; reports/5_route_drc.rpt). The flow's grid
 offset was moved after this run so that no pair stands within 3.3 um of the
-pin side of any macro edge (flow/pdn.tcl, commit b2b2e3d).
+pin side of any macro edge (flow/pdn.tcl, commit b2b2e3d), and run full4
+then routed with no violation after 8 passes (runs/full4.rst).
 
 Fill, the final report and GDS took 5.5 minutes. The whole flow from an
 empty build folder took 121 minutes (logs' elapsed times, 7,250 s).

@@ -12,3 +12,4 @@ full3-place,2026-12-23,a755406,detailed placement with setup repair,116254,n/a,n
 full3-cts,2026-12-23,9ce39e9,clock tree with setup and hold repair,127887,21244,57,-0.0055,-0.0103,repaired with 10 ps margin (2859 buffers),n/a,n/a,port registers 24.7 ps (SS); test inputs buffered; placement parasitics
 full3-grt,2026-12-23,9ce39e9,global route without repair,n/a,n/a,n/a,-0.0749,-10.51,28 violations,0,n/a,M2 0.50 M3 0.35 above 0.15; no slew violation
 full3-final,2026-12-23,9ce39e9,GDS and sign-off run,127887,21969,59,-0.0938,-1.993,-0.4855 (mbist SS); -0.0051 (func FF),0,132,first GDS; sign-off FAIL on stale pending rows (OPEN items listed); 15 router passes; all DRC at three SRAM pin edges
+full4-final,2026-12-23,b2b2e3d,GDS (sign-off run not recorded),n/a,n/a,n/a,-0.0999,-1.832,10 violations,0,0,M5 grid pairs off the SRAM pin edges; router clean after 8 passes; flow report with both corners

@@ -33,8 +33,8 @@ checks still open are listed under Status. Nothing is signed off.
 | Outline | about 1.6:1 at 53% | 249.858 x 156.060 um die, 38,993 um2, 1.601:1; 53.0% at floorplan, 59.0% final | full3 |
 | SLVT share | at most 25% of cells | 13.51% (own check, final database) | full3 |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (own check) | full3 |
-| Routing | no overflow, DRC clean | global route 0 overflow; 132 router violations and 58 shorts at three SRAM pin edges | full3 |
-| DRC, LVS | clean | 48 DRC markers in the deck's sampled windows; LVS 2 shorts, at the same pin edges | full3 |
+| Routing | no overflow, DRC clean | global route 0 overflow; 132 router violations and 58 shorts at three SRAM pin edges (full3); with the grid moved off those edges, 0 router violations after 8 passes (full4) | full3; full4, b2b2e3d |
+| DRC, LVS | clean | full3: 48 DRC markers in the deck's sampled windows and 2 LVS shorts at the SRAM pin edges; full4: DRC and LVS pass (only their old pending rows failed), routing check 4 shorts of M2 rails at the upper SRAM row | full3; full4 |
 | Scan | 16 chains on clk, 1 on pclk | 609 to 610 flops on clk, 158 on pclk; shift simulation through all 17 passes on the final netlist | full3 |
 | Power | recorded | 81.9 mW at TT on the workload (macros 51.6 mW) (sign-off) | full3 |
 | Static IR drop | 2.4% at peak load | VDD 2.72%, VSS 2.47% at the workload (sign-off) | full3 |
@@ -63,9 +63,10 @@ Open items, each also in signoff/pending with its figure:
 
 - Routing, DRC and LVS: every router violation, DRC marker and LVS short of
   run full3 lies at the pin edges of three SRAMs, where an M5 pair of the
-  grid stood beside the pins. The grid offset has been moved in the flow
-  (commit b2b2e3d); no routed run has it yet. Four M2 rails also touch the
-  upper SRAM row, whose edge the macro placer snaps 6 nm into a rail.
+  grid stood beside the pins. With the grid offset moved (commit b2b2e3d),
+  run full4 routed with no router violation (runs/full4.rst); its whole
+  sign-off run has not been made. Four M2 rails also touch the upper SRAM
+  row, whose edge the macro placer snaps 6 nm into a rail.
 - Setup at SS (-93.8 ps): the sequencer's slot register drives all four
   lanes' smoother stage 3 through two buffers (135 loads), which no repair
   on routed wires sizes. Either a repair on global-route parasitics or a
