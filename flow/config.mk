@@ -107,7 +107,11 @@ export CTS_CLUSTER_SIZE     = 30
 export CTS_CLUSTER_DIAMETER = 60
 
 # Sign-off reads hold at the fast corner one corner at a time, a few ps worse
-# than the flow with both loaded.
+# than the flow with both loaded. A margin of 10 ps left 19 endpoints at up to
+# -5.1 ps at FF on routed wires (run full3); a margin of 18 ps took 11,236
+# hold buffers in place of 2,859 (run full5, first tree). The margin stays
+# at 10 ps, and hold is repaired once more on global-route parasitics
+# (flow/grt_post.tcl).
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 5
 
@@ -118,7 +122,8 @@ export SETUP_SLACK_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Detailed routing of run full2 went from 14,275 violations after its first
 # pass to 181 after the fifth and was still near 100 after the 51st, at

@@ -25,6 +25,10 @@ estimate_parasitics -placement
 # the lead before the flops that launch their inputs, which covers most of
 # their 50 ps hold requirement; hold repair adds the rest on the inputs.
 set macro_lead_ps 50
+# The write clock mux (AO22) takes about 20 ps at SS before the gain RAMs.
+set mux_lead_ps 70
+# Each pin is hung through a buffer of its own (below), which takes about
+# 20 ps at SS, so its tree net is chosen that much earlier.
 
 namespace eval cts_post {}
 
@@ -65,12 +69,19 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set flop_arrivals [lsort -real $flop_arrivals]
 set median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
-set target [expr {$median - $macro_lead_ps}]
-puts [format "cts_post: flop clock arrival median %.1f ps, macro target %.1f ps" $median $target]
+puts [format "cts_post: flop clock arrival median %.1f ps, macro target %.1f ps" \
+  $median [expr {$median - $macro_lead_ps}]]
 
 set block [ord::get_db_block]
-foreach entry $::cpr_macro_clock_pins {
-  lassign $entry inst_name pin root_name
+set hung {}
+foreach entry $::cpr_macro_clock_pins { lappend hung [list {*}$entry $macro_lead_ps] }
+foreach entry $::cpr_mux_clock_pins { lappend hung [list {*}$entry $mux_lead_ps] }
+set hang_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set hang_delay_ps 20
+set hang_index 0
+foreach entry $hung {
+  lassign $entry inst_name pin root_name lead
+  set target [expr {$median - $lead - $hang_delay_ps}]
   set iterm [[$block findInst $inst_name] findITerm $pin]
   lassign [$iterm getAvgXY] ok px py
   set best ""
@@ -96,9 +107,24 @@ foreach entry $::cpr_macro_clock_pins {
   if {$best eq ""} {
     error "cts_post: no tree net for $inst_name/$pin"
   }
-  $iterm connect $best
-  puts [format "cts_post: %s/%s on %s, arrival %.1f ps, driver %.1f um away" \
-    $inst_name $pin [$best getName] $best_arrival $best_distance]
+  # A macro pin hung on a tree net directly loaded the net with the wire to
+  # the macro, up to 50 um, and the registers on those nets saw up to 104 ps
+  # of clock slew at SS. Each macro pin gets a buffer of its own beside the
+  # driver of its tree net, which adds one small load there and drives the
+  # wire to the macro alone; the buffer's delay is part of the lead above.
+  set driver_inst [[cts_post::driver $best] getInst]
+  set buffer [odb::dbInst_create $block $hang_master "clkhang_$hang_index"]
+  set hang_net [odb::dbNet_create $block "clkhang_net_$hang_index"]
+  $hang_net setSigType CLOCK
+  incr hang_index
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $hang_net
+  $iterm connect $hang_net
+  lassign [$driver_inst getLocation] dx dy
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  puts [format "cts_post: %s/%s on %s by %s, arrival %.1f ps for %.1f ps, driver %.1f um away" \
+    $inst_name $pin [$best getName] [$buffer getName] $best_arrival $target $best_distance]
 }
 estimate_parasitics -placement
 
@@ -198,6 +224,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set best_cost 0
     foreach net [cts_post::tree_nets $clk_root] {
       if {$net in $bin_nets} continue
+      if {[string match clkhang_net_* [$net getName]]} continue
       set source [cts_post::driver $net]
       if {$source eq "" || [$source getInst] eq "NULL"} continue
       set arrival [cts_post::arrival $source]
@@ -220,6 +247,136 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   estimate_parasitics -placement
   if {!$moved} break
+}
+
+# ------------------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------------------
+
+# Sign-off limits the clock slew at register pins to 60 ps at TT, and run
+# full3 read 69.4 ps on 29 pins. The buffers' output slew at SS is about 1.5
+# times that at TT in the library's tables, so a tree buffer whose sinks see
+# more than 80 ps at SS (about 53 ps at TT, which leaves room for the routed
+# wires) is sized up along the tree's buffer list.
+set clock_slew_limit_ps 80
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Every net of a clock's tree, through buffers, inverters and clock gates.
+proc cts_post::clock_nets { root } {
+  set nets [list $root]
+  set todo [list $root]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+      if {[regexp {^ICG} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc cts_post::sink_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
+# A buffer at the largest size whose sinks still see too much slew drives
+# sinks spread far apart: a first tree of run full5 had 13 registers of one gated stage
+# spread over 110 um below one BUFx16f. Its sinks are split in two along the
+# wider side of their spread, and the far half gets a copy of the buffer on
+# the same input net, at that half's centroid.
+set cts_post::split_index 0
+proc cts_post::split { inst net } {
+  variable split_index
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap s $sinks {lindex $s 1}]]
+  set ys [lsort -integer [lmap s $sinks {lindex $s 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  lassign [$inst getLocation] ix iy
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  # The half farther from the buffer moves to the copy.
+  set low_mid [lindex $low [expr {[llength $low] / 2}] $axis]
+  set high_mid [lindex $high [expr {[llength $high] / 2}] $axis]
+  set own [expr {$axis == 1 ? $ix : $iy}]
+  set far [expr {abs($high_mid - $own) >= abs($low_mid - $own) ? $high : $low}]
+  set copy [odb::dbInst_create $block [$inst getMaster] "clksplit_$split_index"]
+  set copy_net [odb::dbNet_create $block "clksplit_net_$split_index"]
+  incr split_index
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  sta::worst_slack_cmd max
+  set sized 0
+  set over 0
+  foreach root [list $clk_root [[$block findBTerm pclk] getNet]] {
+    foreach net [cts_post::clock_nets $root] {
+      set source [cts_post::driver $net]
+      if {$source eq "" || [$source getInst] eq "NULL"} continue
+      set inst [$source getInst]
+      set slew [cts_post::sink_slew $net]
+      if {$slew <= $clock_slew_limit_ps} continue
+      incr over
+      set at [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+      if {$at == [llength $clock_sizes] - 1} {
+        cts_post::split $inst $net
+        puts [format "cts_post: %s drives %.1f ps of clock slew at the largest size: sinks split" \
+          [$inst getName] $slew]
+        incr sized
+        continue
+      }
+      if {$at < 0} {
+        puts [format "cts_post: %s (%s) drives %.1f ps of clock slew and is not sized" \
+          [$inst getName] [[$inst getMaster] getName] $slew]
+        continue
+      }
+      set bigger [lindex $clock_sizes [expr {$at + 1}]]
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      incr sized
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts_post: clock slew pass $pass, $over tree nets over $clock_slew_limit_ps ps at SS, $sized buffers sized up or split"
+  if {!$sized} break
 }
 
 # ------------------------------------------------------------------------------

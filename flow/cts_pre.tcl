@@ -29,6 +29,24 @@ if {[llength $::cpr_macro_clock_pins] != 10} {
   error "cts_pre: expected 10 macro clock pins (8 SRAM clk, 2 gain RAM rclk)"
 }
 
+# The gain RAM write clock mux selects clk in mbist mode. As a sink of the clk
+# tree, its clk input got a chain of 18 delay buffers that clocked the write
+# port 544 ps after the BIST registers (hold -485 ps in mbist, run full3). Its
+# clk input is held back too and hung on the register tree with the macro
+# pins, with the mux's own delay added to the lead (flow/cts_post.tcl).
+set mux_inst [[ord::get_db_block] findInst u_gain.u_write_clock_mux.u_mux]
+if {$mux_inst eq "NULL"} {
+  error "cts_pre: no gain RAM write clock mux u_gain.u_write_clock_mux.u_mux"
+}
+set mux_iterm [$mux_inst findITerm B1]
+set mux_net [$mux_iterm getNet]
+if {$mux_net eq "NULL" || [$mux_net getName] ne "clk"} {
+  error "cts_pre: the write clock mux's B1 is not on clk"
+}
+set ::cpr_mux_clock_pins [list [list [$mux_inst getName] B1 [$mux_net getName]]]
+$mux_iterm disconnect
+puts "cts_pre: write clock mux clk input held back from the tree"
+
 # ------------------------------------------------------------------------------
 # Ungated flops behind bin buffers
 # ------------------------------------------------------------------------------

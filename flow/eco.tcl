@@ -249,7 +249,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_ec
 # Routing and fill
 # ------------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64]
+# The passes are bounded as in the flow's detailed routing.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
 
 if {[check_antennas]} {

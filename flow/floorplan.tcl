@@ -74,15 +74,59 @@ set field_x1    [expr {$field_x0 + $field_width}]
 set macro_rows [expr {($lanes + 1) / 2}]
 set row_gap    [expr {($core_y1 - $core_y0 - $macro_rows * $bank_height) / ($macro_rows + 1)}]
 
+# The macro placer moves a macro onto the routing tracks of its pin layer
+# (M4, pitch 0.048 um), so an edge put on a row boundary ends a few nm off
+# it. Run full4 had the upper row's lower edge 6 nm inside the M2 rail on that
+# boundary (4 rail shorts at sign-off). Each macro is therefore placed where
+# both its edges, as placed, stand clear of every rail by the M2 spacing:
+# half the rail width (0.009 um) and 0.018 um from the boundary.
+# ORFS sources this hook inside a procedure, so the procedures below get the
+# core and row figures as namespace variables.
+namespace eval floorplan {}
+set floorplan::rail_clearance [expr {0.009 + 0.018}]
+set floorplan::core_y0 $core_y0
+set floorplan::core_y1 $core_y1
+set floorplan::row_height $row_height
+
+proc floorplan::rail_distance { value } {
+  variable core_y0
+  variable row_height
+  set rows [expr {($value - $core_y0) / $row_height}]
+  return [expr {abs($rows - round($rows)) * $row_height}]
+}
+
+proc floorplan::place_clear { name x y orientation } {
+  variable rail_clearance
+  variable core_y0
+  variable core_y1
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach step {0 1 -1 2 -2 3 -3} {
+    set try_y [expr {$y + $step * 0.048}]
+    # place_macro locks the macro; a second try unlocks it first.
+    [$block findInst $name] setPlacementStatus UNPLACED
+    place_macro -macro_name $name -location [list $x $try_y] -orientation $orientation
+    set box [[$block findInst $name] getBBox]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    if {$y0 < $core_y0 - 1e-6 || $y1 > $core_y1 + 1e-6} continue
+    if {[rail_distance $y0] >= $rail_clearance && [rail_distance $y1] >= $rail_clearance} {
+      puts [format "Floorplan: %s at y %.3f to %.3f um, %.3f and %.3f um from the rail centres" \
+        $name $y0 $y1 [rail_distance $y0] [rail_distance $y1]]
+      return
+    }
+  }
+  error "Floorplan: no place for $name near y $y um clear of the M2 rails"
+}
+
 dict for {lane lane_banks} $banks {
   set macro_row [expr {$lane / 2}]
   set y [expr {$core_y1 - ($macro_row + 1) * ($row_gap + $bank_height)}]
   set y [snap $y $row_height $core_y0]
   set x [expr {$field_x0 + ($lane % 2) * $lane_width}]
 
-  place_macro -macro_name [[dict get $lane_banks 0] getName] -location [list $x $y] -orientation MY
-  place_macro -macro_name [[dict get $lane_banks 1] getName] \
-    -location [list [expr {$x + $bank_width + $channel}] $y] -orientation R0
+  floorplan::place_clear [[dict get $lane_banks 0] getName] $x $y MY
+  floorplan::place_clear [[dict get $lane_banks 1] getName] [expr {$x + $bank_width + $channel}] $y R0
 }
 
 # ------------------------------------------------------------------------------
@@ -95,10 +139,8 @@ dict for {lane lane_banks} $banks {
 # no sliver of rows is left between them, and their pins face the logic.
 set gain_y [snap [expr {$core_y1 - $gain_height}] $row_height $core_y0]
 
-place_macro -macro_name [$fwd_gain_ram getName] \
-  -location [list [expr {$field_x0 - $gain_width}] $gain_y] -orientation R0
-place_macro -macro_name [$rts_gain_ram getName] \
-  -location [list $field_x1 $gain_y] -orientation MY
+floorplan::place_clear [$fwd_gain_ram getName] [expr {$field_x0 - $gain_width}] $gain_y R0
+floorplan::place_clear [$rts_gain_ram getName] $field_x1 $gain_y MY
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

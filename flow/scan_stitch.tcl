@@ -221,6 +221,49 @@ proc scan_stitch::run { } {
 
   puts "Scan stitch: [llength $flops] flops, [llength $first_stages] synchronizer pairs,\
     chain lengths $lengths"
+
+  port_buffers $block [expr {$index + 1}]
+}
+
+# The flow buffers the ports at the floorplan, before the chains exist, so a
+# chain's first SI and last QN met their ports with no buffer between, and
+# sign-off's electrical check found 10 scan ports reaching flops or logic
+# directly (run full3). Each scan port gets a buffer of its own, as the other
+# ports have, beside its pin; detailed placement legalizes it.
+proc scan_stitch::port_buffers { block chains } {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if {$master eq "NULL"} { error "scan_stitch: no BUFx2_ASAP7_75t_L" }
+  set core [$block getCoreArea]
+  for {set index 0} {$index < $chains} {incr index} {
+    foreach direction {in out} {
+      set name "test_scan_${direction}\[$index\]"
+      set bterm [$block findBTerm $name]
+      set port_net [$bterm getNet]
+      set buffer [odb::dbInst_create $block $master "scan_${direction}_buffer_$index"]
+      set inner [odb::dbNet_create $block "scan_${direction}_buffered_$index"]
+      if {$direction eq "in"} {
+        # Port -> buffer -> every former load of the port net.
+        foreach iterm [$port_net getITerms] {
+          $iterm disconnect
+          $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $inner
+      } else {
+        # Last QN -> buffer -> port; the QN net keeps its other loads.
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $inner
+      }
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "Scan stitch: [expr {2 * $chains}] scan port buffers"
 }
 
 scan_stitch::run

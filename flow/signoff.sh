@@ -5,7 +5,7 @@
 # ==============================================================================
 #
 # Runs on the final database that 'make flow' leaves, or with VARIANT=eco on
-# the one that 'make eco' leaves. Every check runs, even
+# the one that 'make eco' leaves; RECORD=1 records the sign-off figures. Every check runs, even
 # after a failure, and the script exits 1 if any of them failed. A sign-off
 # verdict of OPEN (every failure on the pending list) counts as run, not as
 # passed: the pending rows are printed with the verdict.
@@ -35,8 +35,15 @@ check() {
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# RECORD=1 writes the run's main figures to runs/signoff.csv (signoff's
+# --record), which is then committed; without it the run compares them.
+record=""
+if [ "${RECORD:-0}" = 1 ]; then
+    record="--record"
+fi
+
 echo "==== signoff"
-signoff run signoff/cpr_slice.toml -D variant="$variant" --out build/signoff/cpr_slice -j 4 \
+signoff run signoff/cpr_slice.toml -D variant="$variant" --out build/signoff/cpr_slice -j 4 $record \
     > "$work/signoff.log" 2>&1
 verdict=$(tail -n 1 "$work/signoff.log")
 echo "$verdict"
