@@ -134,6 +134,32 @@ pictures:
 bumps:
 	openroad -python -no_splash -exit flow/bumps.py $(RESULTS)/2_floorplan.odb flow/power_sources.toml
 
+# Hand-off views of the routed block in build/views: GDS, netlist, SPEF and
+# SDC of the final result, an abstract LEF, and a Liberty timing model for
+# each corner, each written in a session of its own (flow/views.tcl).
+VIEW_DIR := $(CURDIR)/build/views
+VARIANT  ?= base
+VIEW_RESULTS = $(WORK_HOME)/results/asap7/cpr_slice/$(VARIANT)
+
+.PHONY: views
+
+views:
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+		$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
+			FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) run \
+			RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) || exit 1; \
+	done
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/cpr_slice.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/cpr_slice.v
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEW_DIR)/cpr_slice.spef
+	cp $(VIEW_RESULTS)/6_final.sdc $(VIEW_DIR)/cpr_slice.sdc
+	for view in gds v spef sdc lef; do test -s $(VIEW_DIR)/cpr_slice.$$view || exit 1; done
+	for corner in slow fast; do test -s $(VIEW_DIR)/cpr_slice_$$corner.lib || exit 1; done
+	ls -l $(VIEW_DIR)
+
 clean-flow:
 	rm -rf $(WORK_HOME)
 

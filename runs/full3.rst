@@ -266,15 +266,18 @@ number of endpoints and their total.
 What limits each mode:
 
 - Setup in func and mbist at SS: the sequencer's slot register
-  u_seq.s2_slot[9] drives every lane's smoother stage 3 (s3_d_omega,
-  s3_d_theta) through a BUFx10 with 107 loads and a BUFx3 with 28. The
+  u_seq.s2_slot[9] (lane 3's copy, bit 0) drives lane 3's smoother stage 3
+  (s3_d_omega, s3_d_theta) through a BUFx10 with 107 loads and a BUFx3 with
+  28. (An earlier version of this record said every lane's; the synthesized
+  netlist of run full5 keeps one copy a lane, and the fanout cone of each
+  copy reaches 33 registers of its own lane only.) The
   BUFx3 sees 417 ps of slew at its input and takes 226 ps, and 14 levels of
   logic follow; the path misses by 93.8 ps. Repair after the tree saw these
   nets on placement estimates; the flow has no repair on routed wires
   (flow/grt_pre.tcl). The worst of the 49 slew violations is that BUFx3's
-  input. Splitting the slot register per lane in the RTL, or a repair
-  of design rules and setup on global-route parasitics, would take the
-  loads off one driver.
+  input. The register is already split per lane, so a repair of design
+  rules and setup on global-route parasitics is what would take the loads
+  off the two buffers.
 - Hold in func and shift at FF: 19 endpoints, worst lane 1's smoother s4_i
   to s5_i (-5.1 ps). Hold was repaired after the tree with a 10 ps margin on
   placement parasitics, which the routed wires did not keep on these 19. This is for the ECO on the routed database (make eco), which
