@@ -13,3 +13,6 @@ full3-cts,2026-12-23,9ce39e9,clock tree with setup and hold repair,127887,21244,
 full3-grt,2026-12-23,9ce39e9,global route without repair,n/a,n/a,n/a,-0.0749,-10.51,28 violations,0,n/a,M2 0.50 M3 0.35 above 0.15; no slew violation
 full3-final,2026-12-23,9ce39e9,GDS and sign-off run,127887,21969,59,-0.0938,-1.993,-0.4855 (mbist SS); -0.0051 (func FF),0,132,first GDS; sign-off FAIL on stale pending rows (OPEN items listed); 15 router passes; all DRC at three SRAM pin edges
 full4-final,2026-12-23,b2b2e3d,GDS (sign-off run not recorded),n/a,n/a,n/a,-0.0999,-1.832,10 violations,0,0,M5 grid pairs off the SRAM pin edges; router clean after 8 passes; flow report with both corners
+full5-cts,2026-12-23,d15c226,clock tree with setup and hold repair,127284,21263,57,-0.0209,-0.0585,repaired with 10 ps margin (8669 buffers),n/a,n/a,hung macro pins and write clock mux input through own buffers; clock slew sizing and splits; placement parasitics
+full5-grt,2026-12-23,d15c226,global route with bounded repair,n/a,n/a,n/a,-0.0522,-4.19,+0.0097 (444 hold buffers),0,n/a,design rules at 30% slew margin (41 to 2 slew violations) then setup (worst fifth and four passes) and hold
+full5-final,2026-12-24,e179010,GDS and sign-off run,127896,21981,59,-0.0217,-0.0971,-0.0528 (mbist FF); +0.0019 (func FF),0,0,router clean after 7 passes; sign-off FAIL on 4 stale pending rows; open slack and clocks; IR 2.34%/2.12% passes
