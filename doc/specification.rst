@@ -73,6 +73,16 @@ then covered 100% of its lines and 99.9% of its branches, and caught 30 of
 needs a reason from a timing, layout or sign-off report, a review finding or
 a failing test, and is recorded with that reason in the run records.
 
+One such change followed on 2026-12-24. Run full5's sign-off closed the
+forward stage 5 products 21.7 ps short of the core clock at SS, on paths
+that begin with the Booth recoding of r in stage 5. Stage 4 now forms the
+Booth digits of e and r, and the step m omega_p, and registers them for
+stage 5 (section 4.2). The change moves logic across one register boundary
+and is meant to leave every output unchanged, cycle by cycle; no formal
+comparison of the two RTL versions was made. The bench (16 of 16 items),
+coverage (100% of lines, 99.9% of branches) and mutants (30 of 30, 18 of 20
+in control logic, the same two survivors) passed again on the changed RTL.
+
 2 Clocks and Modes
 ==================
 
@@ -281,14 +291,17 @@ always drains. The stage plan is given in the following table.
    1      slot state read, cos and sin of theta_p
    2      four partial products of the rotation
    3      rotation sums, slice, weight from the constant table or the pilot
-   4      e and r, one product depth, saturation
+   4      e and r, one product depth, saturation, radix-4 Booth digits of
+          e and r, m omega_p
    5      turn decision, K_theta and K_omega products, theta_p + m omega_p
    6      theta_f, omega_f, theta_n, slot state write, bank word
    =====  =================================================================
 
 Stage 5 decides the turn and forms the products of both gains with e'. It
 also forms theta_p + m omega_p, so that stage 6 adds the turn and the two
-products to it (theta_n = theta_p + t 2^22 + m omega_p + dt + m dw, all
+products to it. Stage 4 hands stage 5 the radix-4 Booth digits of e and r
+and the step m omega_p with e, r and omega_p, so that stage 5 starts its
+products and its sum from registers (theta_n = theta_p + t 2^22 + m omega_p + dt + m dw, all
 modulo 2^24). The products may be formed from e and r ahead of the turn
 decision and negated in stage 6, as long as the results equal the exact
 integer definitions of step 5.

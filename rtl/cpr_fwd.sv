@@ -305,12 +305,52 @@ module cpr_fwd (
   assign s4_error = s4_error_in_range ? s4_error_full[15:4] : {s4_error_full[18], {11{!s4_error_full[18]}}};
   assign s4_real  = s4_real_in_range ? s4_real_full[15:4] : {s4_real_full[18], {11{!s4_real_full[18]}}};
 
+  // Radix-4 Booth digits of e and r for the stage 5 products. Each digit is
+  // {negative, double, single}: the row is 0, the gain or twice the gain,
+  // complemented when negative. The digits are formed here and registered,
+  // so that stage 5 starts its products from the digits (run full5 closed
+  // that stage 21.7 ps short at SS with the digits formed there). Each is
+  // taken from the unsaturated sum and from the saturated value apart, and
+  // chosen by the same range bit as e and r, so that the choice, not the
+  // digit logic, follows the range check.
+  function automatic logic [17:0] booth_digits(input logic signed [11:0] factor);
+    logic [12:0] bits;
+    logic [2:0]  window;
+    logic [17:0] digits;
+
+    bits = {factor, 1'b0};
+    for (int k = 0; k < 6; k++) begin
+      window            = bits[2*k +: 3];
+      digits[3*k + 2]   = window[2] && window != 3'b111;
+      digits[3*k + 1]   = window == 3'b011 || window == 3'b100;
+      digits[3*k]       = window[1] != window[0];
+    end
+    return digits;
+  endfunction
+
+  logic [17:0] s4_error_digits;
+  logic [17:0] s4_real_digits;
+
+  assign s4_error_digits = s4_error_in_range ? booth_digits(s4_error_full[15:4])
+                                             : booth_digits({s4_error_full[18], {11{!s4_error_full[18]}}});
+  assign s4_real_digits  = s4_real_in_range ? booth_digits(s4_real_full[15:4])
+                                            : booth_digits({s4_real_full[18], {11{!s4_real_full[18]}}});
+
+  // The frequency step of the last symbol, m w with m = 201, is formed here
+  // from the registered w, a stage before the state prediction that adds it.
+  logic [23:0] s4_omega_step;
+
+  assign s4_omega_step = s4_last ? 24'(s4_omega * 24'd201) : s4_omega;
+
   // --------------------------------------------------------------------------
   // Stage 5: turn decision, gain products and state prediction
   // --------------------------------------------------------------------------
 
   logic signed [11:0] s5_error;
   logic signed [11:0] s5_real;
+  logic [17:0]        s5_error_digits;
+  logic [17:0]        s5_real_digits;
+  logic [23:0]        s5_omega_step;
   logic               s5_first_pilot;
   logic [7:0]         s5_i;
   logic [7:0]         s5_q;
@@ -319,15 +359,18 @@ module cpr_fwd (
   logic               s5_last;
 
   always_ff @(posedge clk_s5) begin
-    s5_error       <= s4_error;
-    s5_real        <= s4_real;
-    s5_first_pilot <= s4_first_pilot;
-    s5_i           <= s4_i;
-    s5_q           <= s4_q;
-    s5_theta       <= s4_theta;
-    s5_omega       <= s4_omega;
-    s5_slot        <= s4_slot;
-    s5_last        <= s4_last;
+    s5_error        <= s4_error;
+    s5_real         <= s4_real;
+    s5_error_digits <= s4_error_digits;
+    s5_real_digits  <= s4_real_digits;
+    s5_omega_step   <= s4_omega_step;
+    s5_first_pilot  <= s4_first_pilot;
+    s5_i            <= s4_i;
+    s5_q            <= s4_q;
+    s5_theta        <= s4_theta;
+    s5_omega        <= s4_omega;
+    s5_slot         <= s4_slot;
+    s5_last         <= s4_last;
   end
 
   // Turn decision, e' = e, -e, -r or r
@@ -359,24 +402,22 @@ module cpr_fwd (
   // The products are radix-4 Booth sums of six rows, which synthesize
   // faster here than the plain product. A negated row is its complement with
   // the + 1 as a separate addend, so that the rows and the final add form one
-  // adder tree.
-  function automatic logic signed [27:0] booth_product(input logic signed [15:0] gain, input logic signed [11:0] factor);
-    logic        [12:0] digits;
-    logic        [2:0]  digit;
+  // adder tree. The digits come registered from stage 4.
+  function automatic logic signed [27:0] booth_product(input logic signed [15:0] gain, input logic [17:0] digits);
     logic signed [16:0] row;
     logic               negative;
     logic signed [27:0] total;
 
-    digits = {factor, 1'b0};
-    total  = '0;
+    total = '0;
     for (int k = 0; k < 6; k++) begin
-      digit    = digits[2*k +: 3];
-      negative = digit[2] && digit != 3'b111;
-      case (digit)
-        3'b011, 3'b100: row = 17'(gain) <<< 1;
-        3'b000, 3'b111: row = '0;
-        default:        row = 17'(gain);
-      endcase
+      negative = digits[3*k + 2];
+      if (digits[3*k + 1]) begin
+        row = 17'(gain) <<< 1;
+      end else if (digits[3*k]) begin
+        row = 17'(gain);
+      end else begin
+        row = '0;
+      end
       row   = negative ? ~row : row;
       total = total + (28'(row) <<< (2 * k)) + (28'(negative) << (2 * k));
     end
@@ -391,20 +432,18 @@ module cpr_fwd (
   logic signed [27:0] s5_product_theta;
   logic signed [27:0] s5_product_omega;
 
-  assign s5_theta_error   = booth_product(s5_k_theta, s5_error);
-  assign s5_theta_real    = booth_product(s5_k_theta, s5_real);
-  assign s5_omega_error   = booth_product(s5_k_omega, s5_error);
-  assign s5_omega_real    = booth_product(s5_k_omega, s5_real);
+  assign s5_theta_error   = booth_product(s5_k_theta, s5_error_digits);
+  assign s5_theta_real    = booth_product(s5_k_theta, s5_real_digits);
+  assign s5_omega_error   = booth_product(s5_k_omega, s5_error_digits);
+  assign s5_omega_real    = booth_product(s5_k_omega, s5_real_digits);
   assign s5_product_theta = s5_use_real ? s5_theta_real : s5_theta_error;
   assign s5_product_omega = s5_use_real ? s5_omega_real : s5_omega_error;
 
   // A quarter turn is 2^22
   logic [23:0] s5_theta_turned;
-  logic [23:0] s5_omega_step;
   logic [23:0] s5_theta_base;
 
   assign s5_theta_turned = {s5_theta[23:22] + s5_turn, s5_theta[21:0]};
-  assign s5_omega_step   = s5_last ? 24'(s5_omega * 24'd201) : s5_omega;
   assign s5_theta_base   = s5_theta_turned + s5_omega_step;
 
   // --------------------------------------------------------------------------
