@@ -25,8 +25,17 @@ estimate_parasitics -placement
 # the lead before the flops that launch their inputs, which covers most of
 # their 50 ps hold requirement; hold repair adds the rest on the inputs.
 set macro_lead_ps 50
-# The write clock mux (AO22) takes about 20 ps at SS before the gain RAMs.
-set mux_lead_ps 70
+# The write clock mux (AO22) takes about 20 ps at SS, and the tree that the
+# tree builder made below it (two BUFx12) takes more before the gain RAMs'
+# write clock pins: 86.4 ps at SS on run full5's extracted wires. Run full5
+# gave the mux input a lead of 70 ps against the flops' median, which left
+# that tree out, and in mbist the write clock reached the RAMs 74 ps after
+# the BIST register that launches their write enable (285 against 211 ps at
+# FF): hold failed by up to 52.8 ps at the write ports. The mux input
+# is now hung so that the write clock pins come the macro lead before the
+# earliest BIST register (u_mbist), counting the mux and the tree below it,
+# which is measured here on the clock that reaches the mux in func (pclk).
+set mux_delay_ps 20
 # Each pin is hung through a buffer of its own (below), which takes about
 # 20 ps at SS, so its tree net is chosen that much earlier.
 
@@ -73,9 +82,65 @@ puts [format "cts_post: flop clock arrival median %.1f ps, macro target %.1f ps"
   $median [expr {$median - $macro_lead_ps}]]
 
 set block [ord::get_db_block]
+
+# Delay of the clock tree below a mux: the latest arrival at a clock pin
+# below its output, less the arrival at the output, both on the clock that
+# reaches the mux now.
+proc cts_post::below_delay { inst_name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+  }
+  if {$output eq ""} {
+    error "cts_post: $inst_name drives no net"
+  }
+  set out_arrival [get_property [get_pins $inst_name/[[$output getMTerm] getName]] arrival_max_rise]
+  if {$out_arrival eq ""} {
+    error "cts_post: no clock arrival at the output of $inst_name"
+  }
+  set latest ""
+  set count 0
+  foreach net [cts_post::tree_nets [$output getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$sink getMaster] getName]]} continue
+      set arrival [get_property [get_pins [$sink getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$arrival eq ""} {
+        error "cts_post: no clock arrival at [$sink getName]/[[$iterm getMTerm] getName] below $inst_name"
+      }
+      incr count
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+  }
+  if {!$count} {
+    error "cts_post: no clock pin below $inst_name"
+  }
+  return [list [expr {$latest - $out_arrival}] $count]
+}
+
+set bist_arrivals {}
+foreach pin [get_pins -hierarchical u_mbist.*/CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} { lappend bist_arrivals $arrival }
+}
+if {![llength $bist_arrivals]} {
+  error "cts_post: no clock arrival at a BIST register (u_mbist.*)"
+}
+set bist_earliest [tcl::mathfunc::min {*}$bist_arrivals]
+
 set hung {}
 foreach entry $::cpr_macro_clock_pins { lappend hung [list {*}$entry $macro_lead_ps] }
-foreach entry $::cpr_mux_clock_pins { lappend hung [list {*}$entry $mux_lead_ps] }
+foreach entry $::cpr_mux_clock_pins {
+  lassign [cts_post::below_delay [lindex $entry 0]] below count
+  # The lead is counted from the flops' median like the macros' own.
+  set mux_lead_ps [expr {$median - $bist_earliest + $macro_lead_ps + $mux_delay_ps + $below}]
+  puts [format "cts_post: %s drives %d clock pins through %.1f ps of tree; earliest of %d BIST registers %.1f ps; lead %.1f ps" \
+    [lindex $entry 0] $count $below [llength $bist_arrivals] $bist_earliest $mux_lead_ps]
+  lappend hung [list {*}$entry $mux_lead_ps]
+}
 set hang_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set hang_delay_ps 20
 set hang_index 0
@@ -127,6 +192,18 @@ foreach entry $hung {
     $inst_name $pin [$best getName] [$buffer getName] $best_arrival $target $best_distance]
 }
 estimate_parasitics -placement
+# The clock arrival reached at each hung pin, against its target plus the
+# buffer's delay, is printed for the run record.
+foreach entry $hung {
+  lassign $entry inst_name pin root_name lead
+  set arrival [get_property [get_pins $inst_name/$pin] arrival_max_rise]
+  if {$arrival eq ""} {
+    puts "cts_post: no clock arrival at the hung pin $inst_name/$pin"
+    continue
+  }
+  puts [format "cts_post: %s/%s clock arrival %.1f ps for %.1f ps" \
+    $inst_name $pin $arrival [expr {$median - $lead}]]
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
@@ -253,13 +330,33 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # Clock pin slew
 # ------------------------------------------------------------------------------
 
-# Sign-off limits the clock slew at register pins to 60 ps at TT, and run
-# full3 read 69.4 ps on 29 pins. The buffers' output slew at SS is about 1.5
-# times that at TT in the library's tables, so a tree buffer whose sinks see
-# more than 80 ps at SS (about 53 ps at TT, which leaves room for the routed
-# wires) is sized up along the tree's buffer list.
-set clock_slew_limit_ps 80
+# Sign-off limits the clock slew at register pins to 60 ps at TT. Run full3
+# read 69.4 ps on 29 pins, and run full5 72.0 ps on 10 pins, all below one
+# leaf buffer of lane 1's forward stage 2 gated clock, 55.7 um from the
+# centroid of its 11 registers: the tree builder puts the buffers of a small
+# gated tree on the points of its H-tree, which for registers spread over
+# 110 um can lie far from the registers that each buffer drives. That slew is
+# the wire's, about the same at TT as at SS (76.5 ps at SS on the same pin),
+# and the placement estimates here read it as 15.6 ps, so a limit on the
+# estimated slew alone (80 ps at SS in run full5) did not find it. In run
+# full5's extracted SS parasitics 22 of 1,408 clock nets were over 50 ps,
+# most with their driver 20 to 60 um from their sinks.
+#
+# So each leaf buffer of the tree (one that drives a register, a clock gate
+# or a macro) below the first buffer of a root (clk, pclk or a clock gate's
+# output) first moves to the centroid of its sinks where it stands more than
+# 20 um off. The buffers above the leaves stay, so that the trunk and the
+# delay buffers that balance the tree keep their wires; the buffers that
+# hang the macro clock pins stay beside their tree net's driver. Then a tree net whose sinks see more than 50 ps at SS on
+# placement estimates gets a larger buffer along the tree's buffer list, and
+# a buffer at the largest size has its sinks split (below).
+set clock_slew_limit_ps 50
+set clock_move_um 20
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# A clock gate that drives its tree's first buffer over a long wire (93.5 ps
+# at SS from an ICGx1 in a first tree of run full6) is sized along its own
+# list; the sizes share the pins and the function.
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # Every net of a clock's tree, through buffers, inverters and clock gates.
 proc cts_post::clock_nets { root } {
@@ -312,6 +409,8 @@ proc cts_post::split { inst net } {
     lassign [$iterm getAvgXY] ok x y
     lappend sinks [list $iterm $x $y]
   }
+  # A single sink is not split.
+  if {[llength $sinks] < 2} { return 0 }
   set xs [lsort -integer [lmap s $sinks {lindex $s 1}]]
   set ys [lsort -integer [lmap s $sinks {lindex $s 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
@@ -342,41 +441,145 @@ proc cts_post::split { inst net } {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
+  return 1
 }
 
-for {set pass 1} {$pass <= 3} {incr pass} {
-  sta::worst_slack_cmd max
-  set sized 0
-  set over 0
-  foreach root [list $clk_root [[$block findBTerm pclk] getNet]] {
+# Macro outlines, where no buffer is moved to.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+
+# Centroid of a net's sinks, in database units, or "" over a macro.
+proc cts_post::sink_centroid { net boxes } {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} { return "" }
+  set cx [expr {$sum_x / $count}]
+  set cy [expr {$sum_y / $count}]
+  foreach box $boxes {
+    if {$cx >= [$box xMin] && $cx <= [$box xMax] && $cy >= [$box yMin] && $cy <= [$box yMax]} {
+      return ""
+    }
+  }
+  return [list $cx $cy]
+}
+
+# Tree nets over the limit, as {net slew} pairs.
+proc cts_post::slow_clock_nets { roots limit } {
+  set slow {}
+  foreach root $roots {
+    foreach net [cts_post::clock_nets $root] {
+      set source [cts_post::driver $net]
+      if {$source eq "" || [$source getInst] eq "NULL"} continue
+      set slew [cts_post::sink_slew $net]
+      if {$slew > $limit} { lappend slow [list $net $slew] }
+    }
+  }
+  return $slow
+}
+
+set clock_roots [list $clk_root [[$block findBTerm pclk] getNet]]
+set dbu [$block getDbUnitsPerMicron]
+
+# Leaf buffers of the tree that may move: a buffer whose input net is driven
+# by a port or a clock gate, or by nothing, starts its tree and stays.
+proc cts_post::movable_buffers { roots } {
+  set movable {}
+  foreach root $roots {
     foreach net [cts_post::clock_nets $root] {
       set source [cts_post::driver $net]
       if {$source eq "" || [$source getInst] eq "NULL"} continue
       set inst [$source getInst]
-      set slew [cts_post::sink_slew $net]
-      if {$slew <= $clock_slew_limit_ps} continue
-      incr over
-      set at [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-      if {$at == [llength $clock_sizes] - 1} {
-        cts_post::split $inst $net
-        puts [format "cts_post: %s drives %.1f ps of clock slew at the largest size: sinks split" \
-          [$inst getName] $slew]
-        incr sized
-        continue
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      if {[string match clkhang_* [$inst getName]]} continue
+      set input_driver [cts_post::driver [[$inst findITerm A] getNet]]
+      if {$input_driver eq "" || [$input_driver getInst] eq "NULL"} continue
+      if {![regexp {^BUF} [[[$input_driver getInst] getMaster] getName]]} continue
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
       }
-      if {$at < 0} {
-        puts [format "cts_post: %s (%s) drives %.1f ps of clock slew and is not sized" \
-          [$inst getName] [[$inst getMaster] getName] $slew]
-        continue
-      }
-      set bigger [lindex $clock_sizes [expr {$at + 1}]]
-      $inst swapMaster [[ord::get_db] findMaster $bigger]
-      incr sized
+      if {$leaf} { lappend movable [list $inst $net] }
     }
   }
+  return $movable
+}
+
+set moved 0
+foreach entry [cts_post::movable_buffers $clock_roots] {
+  lassign $entry inst net
+  set centroid [cts_post::sink_centroid $net $macro_boxes]
+  if {$centroid eq ""} continue
+  lassign $centroid cx cy
+  lassign [[$inst findITerm Y] getAvgXY] ok ox oy
+  set off [expr {double(abs($cx - $ox) + abs($cy - $oy)) / $dbu}]
+  if {$off <= $clock_move_um} continue
+  set box [$inst getBBox]
+  $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+  puts [format "cts_post: %s (%s) moved %.1f um to the centroid of its %d sinks" \
+    [$inst getName] [[$inst getMaster] getName] $off [expr {[llength [$net getITerms]] - 1}]]
+  incr moved
+}
+puts "cts_post: $moved leaf clock buffers moved to their sinks"
+estimate_parasitics -placement
+
+for {set pass 1} {$pass <= 8} {incr pass} {
+  sta::worst_slack_cmd max
+  set slow [cts_post::slow_clock_nets $clock_roots $clock_slew_limit_ps]
+  if {![llength $slow]} break
+  set sized 0
+  set split 0
+  foreach entry $slow {
+    lassign $entry net slew
+    set inst [[cts_post::driver $net] getInst]
+    set master [[$inst getMaster] getName]
+    set sizes [expr {[regexp {^ICG} $master] ? $gate_sizes : $clock_sizes}]
+    set at [lsearch -exact $sizes $master]
+    if {$at == [llength $sizes] - 1 && $sizes eq $clock_sizes} {
+      if {[cts_post::split $inst $net]} {
+        puts [format "cts_post: %s drives %.1f ps of clock slew at the largest size: sinks split" \
+          [$inst getName] $slew]
+        incr split
+      } else {
+        puts [format "cts_post: %s drives %.1f ps of clock slew into one sink at the largest size" \
+          [$inst getName] $slew]
+      }
+      continue
+    }
+    if {$at < 0 || $at == [llength $sizes] - 1} {
+      puts [format "cts_post: %s (%s) drives %.1f ps of clock slew and is not sized" \
+        [$inst getName] $master $slew]
+      continue
+    }
+    if {![$inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]]} {
+      puts [format "cts_post: %s (%s) could not be sized" [$inst getName] $master]
+      continue
+    }
+    incr sized
+  }
   estimate_parasitics -placement
-  puts "cts_post: clock slew pass $pass, $over tree nets over $clock_slew_limit_ps ps at SS, $sized buffers sized up or split"
-  if {!$sized} break
+  puts "cts_post: clock slew pass $pass, [llength $slow] tree nets over $clock_slew_limit_ps ps at SS: $sized sized up, $split split"
+  if {!($sized + $split)} break
+}
+# The result is read once more and each net still over the limit is listed.
+sta::worst_slack_cmd max
+set slow [cts_post::slow_clock_nets $clock_roots $clock_slew_limit_ps]
+puts "cts_post: after the clock slew step, [llength $slow] tree nets over $clock_slew_limit_ps ps at SS"
+foreach entry $slow {
+  lassign $entry net slew
+  set inst [[cts_post::driver $net] getInst]
+  puts [format "cts_post: still over: %s (%s), %.1f ps" [$inst getName] [[$inst getMaster] getName] $slew]
 }
 
 # ------------------------------------------------------------------------------

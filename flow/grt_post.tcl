@@ -41,9 +41,12 @@ cpr_grt_slack "after design repair"
 # most four passes on each, so at most about 0.8 times the failing endpoints
 # in iterations. Hold is then repaired with the flow's margin (10 ps at FF
 # after the tree), on these closer parasitics, where routed wires left 19
-# endpoints at up to -5.1 ps in run full3.
+# endpoints at up to -5.1 ps in run full3. Setup is repaired to a margin of
+# 10 ps: in run full5, repaired here to 0 ps, routed wires took up to 2.5 ps
+# more from paths outside the forward product (u_rts.s3_d_omega at -2.5 ps
+# at sign-off).
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 4 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 4 -skip_last_gasp -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental \
