@@ -37,13 +37,15 @@ check() {
 
 # RECORD=1 writes the run's main figures to runs/signoff.csv (signoff's
 # --record), which is then committed; without it the run compares them.
+# SIGNOFF_JOBS sets the sign-off command's parallel jobs (4 by default; 8
+# took 33 minutes against 48 on run full5's database).
 record=""
 if [ "${RECORD:-0}" = 1 ]; then
     record="--record"
 fi
 
 echo "==== signoff"
-signoff run signoff/cpr_slice.toml -D variant="$variant" --out build/signoff/cpr_slice -j 4 $record \
+signoff run signoff/cpr_slice.toml -D variant="$variant" --out build/signoff/cpr_slice -j "${SIGNOFF_JOBS:-4}" $record \
     > "$work/signoff.log" 2>&1
 verdict=$(tail -n 1 "$work/signoff.log")
 echo "$verdict"
