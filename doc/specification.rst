@@ -712,7 +712,11 @@ cells gave 199 um by 124 um.
 
 The outline is fixed at RTL freeze (section 1.3) from the synthesis of run
 place4, whose cells take 13,675 um2. The die is 249.858 um by 156.060 um
-(38,993 um2, 1.60:1) at a starting utilization of 53.0%.
+(38,993 um2, 1.60:1) at a starting utilization of 53.0%. Run full6 did not
+keep it: its floorplan stage sized the outline again from that run's
+synthesis (13,576 um2 of cells), to 249.264 um by 155.790 um, since the
+flow's configuration pins no die area. This stays open until the die area
+is pinned in the flow.
 
 13.3 SRAM field and regions
 ---------------------------

@@ -16,3 +16,6 @@ full4-final,2026-12-23,b2b2e3d,GDS (sign-off run not recorded),n/a,n/a,n/a,-0.09
 full5-cts,2026-12-23,d15c226,clock tree with setup and hold repair,127284,21263,57,-0.0209,-0.0585,repaired with 10 ps margin (8669 buffers),n/a,n/a,hung macro pins and write clock mux input through own buffers; clock slew sizing and splits; placement parasitics
 full5-grt,2026-12-23,d15c226,global route with bounded repair,n/a,n/a,n/a,-0.0522,-4.19,+0.0097 (444 hold buffers),0,n/a,design rules at 30% slew margin (41 to 2 slew violations) then setup (worst fifth and four passes) and hold
 full5-final,2026-12-24,e179010,GDS and sign-off run,127896,21981,59,-0.0217,-0.0971,-0.0528 (mbist FF); +0.0019 (func FF),0,0,router clean after 7 passes; sign-off FAIL on 4 stale pending rows; open slack and clocks; IR 2.34%/2.12% passes
+full6-cts,2026-12-24,dfd91a5,clock tree with setup and hold repair,124656,21057,57,0.0,0.0,repaired with 10 ps margin (8996 buffers),n/a,n/a,Booth digits in stage 4; write clock mux hung from the BIST registers; 75 leaf clock buffers moved to their sinks; placement parasitics
+full6-grt,2026-12-24,dfd91a5,global route with bounded repair,n/a,n/a,n/a,-0.0490,-7.23,+0.0036 (537 hold buffers),0,n/a,setup repaired to a 10 ps margin on the worst fifth; lane 1 forward stages about 50 ps worse than on placement estimates
+full6-final,2026-12-24,f485c80,GDS and sign-off run,125404,21676,59,-0.0096,-0.0269,-0.0057 (FF all modes),0,0,router clean after 9 passes; sign-off FAIL on ir (VDD 2.43%); open slack and clocks (65.5 ps); mbist write port hold met
