@@ -715,8 +715,8 @@ place4, whose cells take 13,675 um2. The die is 249.858 um by 156.060 um
 (38,993 um2, 1.60:1) at a starting utilization of 53.0%. Run full6 did not
 keep it: its floorplan stage sized the outline again from that run's
 synthesis (13,576 um2 of cells), to 249.264 um by 155.790 um, since the
-flow's configuration pins no die area. This stays open until the die area
-is pinned in the flow.
+flow's configuration pinned no die area. The configuration has pinned
+249.858 um by 156.060 um since (flow/config.mk), for the next run.
 
 13.3 SRAM field and regions
 ---------------------------

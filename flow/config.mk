@@ -72,6 +72,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export CORE_UTILIZATION_TARGET = 53
 export CORE_ASPECT_TARGET      = 1.6
 
+# The outline fixed at RTL freeze (specification, section 13.2), from run
+# place4's synthesis; flow/outline.tcl then keeps it. Run full6, without it,
+# sized the outline from its own synthesis (249.264 x 155.790 um).
+export DIE_AREA  = 0 0 249.858 156.060
+export CORE_AREA = 2.16 2.16 247.698 153.900
+
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
 

@@ -203,8 +203,17 @@ runs/signoff.csv::
    SIGNOFF FAIL cpr_slice (not signed off): 25 passed; failed: ir; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
 Slack and clocks failed on items that their old rows cover; IR drop failed
-on VDD by 0.03 points and had no row. The pending list of the commit that
-records this run holds the three items with run full6's figures.
+on VDD by 0.03 points and had no row. Commit 9ea27f5 holds the three items
+in the pending list with run full6's figures and commits runs/signoff.csv.
+The sign-off command then ran once more on the same final database, in a
+clean clone of commit 9ea27f5 (-j 8, 07:06 to 07:46, ``signoff run
+signoff/cpr_slice.toml -D variant=base``), and gave the verdict that the
+pending list now expects::
+
+   SIGNOFF OPEN cpr_slice (not signed off): 26 passed; open: ir, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Its record check held all 19 recorded figures within 2%; ir, slack and
+clocks failed on the same items as in the first run.
 
 .. table:: Sign-off checks of run full6
 

@@ -19,10 +19,12 @@ The targets of the specification and the measured results are listed below.
 Run full6 (runs/full6.rst) is the latest to reach GDS and a whole sign-off
 run, from the RTL of commit 6f1fa8a and the flow of commit dfd91a5, built by
 `make signoff RECORD=1 SIGNOFF_JOBS=8` from a clean clone of commit f485c80.
-Its verdict was SIGNOFF FAIL: 25 checks passed; slack and clocks are open on
-their pending rows, with new figures; IR drop failed on VDD (2.43% against
-2.4%), which had no pending row then and has one now (see Status). Nothing
-is signed off.
+Its verdict was SIGNOFF FAIL: 25 checks passed; slack and clocks were open
+on their pending rows; IR drop failed on VDD (2.43% against 2.4%), which had
+no pending row then. With the rows of run full6 (commit 9ea27f5), the
+sign-off command on the same database gave SIGNOFF OPEN: 26 checks passed,
+and IR drop, slack and clocks are open, as listed under Status; its record
+check held all 19 figures of runs/signoff.csv. Nothing is signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -93,8 +95,10 @@ Open items, each also in signoff/pending with its figure:
 - Static drop on VDD 2.43% against 2.4% (VSS 2.21%), between the upper SRAM
   row and the gain RAMs; run full5 read 2.34% on the same grid.
 - The outline was sized again from run full6's synthesis (249.264 x 155.790
-  um, 1.600:1 at 53.0%), because the flow pins no die area; the
+  um, 1.600:1 at 53.0%), because the flow pinned no die area; the
   specification fixes 249.858 x 156.060 um at RTL freeze (section 13.2).
+  flow/config.mk now pins that outline; no run has used it yet beyond the
+  CI flow through global placement.
 - The own floorplan check fails on one synchronizer pair
   (u_mbist.u_sync_enable), between whose stages hold repair put two hold
   buffers; the flow does not keep hold buffers out of synchronizers.
