@@ -40,6 +40,7 @@ set mux_delay_ps 20
 # 20 ps at SS, so its tree net is chosen that much earlier.
 
 namespace eval cts_post {}
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 # Every net of the tree below a root net, through buffers and inverters.
 proc cts_post::tree_nets { root } {
@@ -61,13 +62,6 @@ proc cts_post::tree_nets { root } {
     }
   }
   return $nets
-}
-
-proc cts_post::driver { net } {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
 }
 
 set flop_arrivals {}
@@ -152,7 +146,7 @@ foreach entry $hung {
   set best ""
   set best_cost 0
   foreach net [cts_post::tree_nets [$block findNet $root_name]] {
-    set source [cts_post::driver $net]
+    set source [clock_tree::driver $net]
     if {$source eq ""} continue
     if {[$source getInst] eq "NULL"} continue
     set sta_pin [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
@@ -177,7 +171,7 @@ foreach entry $hung {
   # of clock slew at SS. Each macro pin gets a buffer of its own beside the
   # driver of its tree net, which adds one small load there and drives the
   # wire to the macro alone; the buffer's delay is part of the lead above.
-  set driver_inst [[cts_post::driver $best] getInst]
+  set driver_inst [[clock_tree::driver $best] getInst]
   set buffer [odb::dbInst_create $block $hang_master "clkhang_$hang_index"]
   set hang_net [odb::dbNet_create $block "clkhang_net_$hang_index"]
   $hang_net setSigType CLOCK
@@ -302,7 +296,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     foreach net [cts_post::tree_nets $clk_root] {
       if {$net in $bin_nets} continue
       if {[string match clkhang_net_* [$net getName]]} continue
-      set source [cts_post::driver $net]
+      set source [clock_tree::driver $net]
       if {$source eq "" || [$source getInst] eq "NULL"} continue
       set arrival [cts_post::arrival $source]
       if {$arrival eq ""} continue
@@ -347,102 +341,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # output) first moves to the centroid of its sinks where it stands more than
 # 20 um off. The buffers above the leaves stay, so that the trunk and the
 # delay buffers that balance the tree keep their wires; the buffers that
-# hang the macro clock pins stay beside their tree net's driver. Then a tree net whose sinks see more than 50 ps at SS on
-# placement estimates gets a larger buffer along the tree's buffer list, and
-# a buffer at the largest size has its sinks split (below).
+# hang the macro clock pins stay beside their tree net's driver. Then a tree
+# net whose sinks see more than 50 ps at SS on placement estimates gets a
+# larger buffer along the tree's buffer list, and a buffer at the largest
+# size has its sinks split (flow/clock_tree.tcl). Run full6 still read
+# 65.5 ps at TT at sign-off on one leaf net that these estimates passed, so
+# the step runs again on global-route parasitics (flow/grt_post.tcl).
 set clock_slew_limit_ps 50
 set clock_move_um 20
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# A clock gate that drives its tree's first buffer over a long wire (93.5 ps
-# at SS from an ICGx1 in a first tree of run full6) is sized along its own
-# list; the sizes share the pins and the function.
-set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-
-# Every net of a clock's tree, through buffers, inverters and clock gates.
-proc cts_post::clock_nets { root } {
-  set nets [list $root]
-  set todo [list $root]
-  while {[llength $todo]} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
-      if {[regexp {^ICG} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend nets [$out getNet]
-          lappend todo [$out getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc cts_post::sink_slew { net } {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    foreach property {slew_max_rise slew_max_fall} {
-      set slew [get_property $pin $property]
-      if {$slew ne "" && $slew > $worst} { set worst $slew }
-    }
-  }
-  return $worst
-}
-
-# A buffer at the largest size whose sinks still see too much slew drives
-# sinks spread far apart: a first tree of run full5 had 13 registers of one gated stage
-# spread over 110 um below one BUFx16f. Its sinks are split in two along the
-# wider side of their spread, and the far half gets a copy of the buffer on
-# the same input net, at that half's centroid.
-set cts_post::split_index 0
-proc cts_post::split { inst net } {
-  variable split_index
-  set block [ord::get_db_block]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] ok x y
-    lappend sinks [list $iterm $x $y]
-  }
-  # A single sink is not split.
-  if {[llength $sinks] < 2} { return 0 }
-  set xs [lsort -integer [lmap s $sinks {lindex $s 1}]]
-  set ys [lsort -integer [lmap s $sinks {lindex $s 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  lassign [$inst getLocation] ix iy
-  set half [expr {[llength $sinks] / 2}]
-  set low [lrange $sinks 0 [expr {$half - 1}]]
-  set high [lrange $sinks $half end]
-  # The half farther from the buffer moves to the copy.
-  set low_mid [lindex $low [expr {[llength $low] / 2}] $axis]
-  set high_mid [lindex $high [expr {[llength $high] / 2}] $axis]
-  set own [expr {$axis == 1 ? $ix : $iy}]
-  set far [expr {abs($high_mid - $own) >= abs($low_mid - $own) ? $high : $low}]
-  set copy [odb::dbInst_create $block [$inst getMaster] "clksplit_$split_index"]
-  set copy_net [odb::dbNet_create $block "clksplit_net_$split_index"]
-  incr split_index
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    lassign $sink iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  return 1
-}
 
 # Macro outlines, where no buffer is moved to.
 set macro_boxes {}
@@ -473,20 +379,6 @@ proc cts_post::sink_centroid { net boxes } {
   return [list $cx $cy]
 }
 
-# Tree nets over the limit, as {net slew} pairs.
-proc cts_post::slow_clock_nets { roots limit } {
-  set slow {}
-  foreach root $roots {
-    foreach net [cts_post::clock_nets $root] {
-      set source [cts_post::driver $net]
-      if {$source eq "" || [$source getInst] eq "NULL"} continue
-      set slew [cts_post::sink_slew $net]
-      if {$slew > $limit} { lappend slow [list $net $slew] }
-    }
-  }
-  return $slow
-}
-
 set clock_roots [list $clk_root [[$block findBTerm pclk] getNet]]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -495,13 +387,13 @@ set dbu [$block getDbUnitsPerMicron]
 proc cts_post::movable_buffers { roots } {
   set movable {}
   foreach root $roots {
-    foreach net [cts_post::clock_nets $root] {
-      set source [cts_post::driver $net]
+    foreach net [clock_tree::clock_nets $root] {
+      set source [clock_tree::driver $net]
       if {$source eq "" || [$source getInst] eq "NULL"} continue
       set inst [$source getInst]
       if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
       if {[string match clkhang_* [$inst getName]]} continue
-      set input_driver [cts_post::driver [[$inst findITerm A] getNet]]
+      set input_driver [clock_tree::driver [[$inst findITerm A] getNet]]
       if {$input_driver eq "" || [$input_driver getInst] eq "NULL"} continue
       if {![regexp {^BUF} [[[$input_driver getInst] getMaster] getName]]} continue
       set leaf 0
@@ -535,52 +427,76 @@ puts "cts_post: $moved leaf clock buffers moved to their sinks"
 estimate_parasitics -placement
 
 for {set pass 1} {$pass <= 8} {incr pass} {
-  sta::worst_slack_cmd max
-  set slow [cts_post::slow_clock_nets $clock_roots $clock_slew_limit_ps]
-  if {![llength $slow]} break
-  set sized 0
-  set split 0
-  foreach entry $slow {
-    lassign $entry net slew
-    set inst [[cts_post::driver $net] getInst]
-    set master [[$inst getMaster] getName]
-    set sizes [expr {[regexp {^ICG} $master] ? $gate_sizes : $clock_sizes}]
-    set at [lsearch -exact $sizes $master]
-    if {$at == [llength $sizes] - 1 && $sizes eq $clock_sizes} {
-      if {[cts_post::split $inst $net]} {
-        puts [format "cts_post: %s drives %.1f ps of clock slew at the largest size: sinks split" \
-          [$inst getName] $slew]
-        incr split
-      } else {
-        puts [format "cts_post: %s drives %.1f ps of clock slew into one sink at the largest size" \
-          [$inst getName] $slew]
-      }
-      continue
-    }
-    if {$at < 0 || $at == [llength $sizes] - 1} {
-      puts [format "cts_post: %s (%s) drives %.1f ps of clock slew and is not sized" \
-        [$inst getName] $master $slew]
-      continue
-    }
-    if {![$inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]]} {
-      puts [format "cts_post: %s (%s) could not be sized" [$inst getName] $master]
-      continue
-    }
-    incr sized
-  }
+  set changed [clock_tree::slew_pass $clock_roots $clock_slew_limit_ps cts_post $pass]
   estimate_parasitics -placement
-  puts "cts_post: clock slew pass $pass, [llength $slow] tree nets over $clock_slew_limit_ps ps at SS: $sized sized up, $split split"
-  if {!($sized + $split)} break
+  if {!$changed} break
 }
-# The result is read once more and each net still over the limit is listed.
-sta::worst_slack_cmd max
-set slow [cts_post::slow_clock_nets $clock_roots $clock_slew_limit_ps]
-puts "cts_post: after the clock slew step, [llength $slow] tree nets over $clock_slew_limit_ps ps at SS"
-foreach entry $slow {
-  lassign $entry net slew
-  set inst [[cts_post::driver $net] getInst]
-  puts [format "cts_post: still over: %s (%s), %.1f ps" [$inst getName] [[$inst getMaster] getName] $slew]
+clock_tree::report_slow $clock_roots $clock_slew_limit_ps cts_post
+
+# ------------------------------------------------------------------------------
+# Clock cells off the macros' side edges
+# ------------------------------------------------------------------------------
+
+# A row that starts at a macro's side edge is fed by the core grid's M5
+# straps from one side only: the strap over the macro serves the macro's own
+# pins, and the next strap of the 5.4 um pitch can stand up to 5.4 um into
+# the row. Run full6's worst VDD drop (2.43%, limit 2.4%) was at
+# clkbuf_0_clkbin_net_7 and its hang buffer clkhang_1, side by side at
+# (94.4, 125.6 um), 0.5 um from a macro's edge and 3.6 um along 18 nm of M2
+# rail from the strap at 98.0 um, which carried their 31 uA; the rows around
+# them read 1.9%. Each cell of the clock tree (buffer, inverter, clock gate)
+# whose outline lies within 2.7 um (half the strap pitch) of a macro's side
+# edge, and beside the macro, moves away from the edge to 2.7 um, where the
+# channel allows it; legalization follows with the timing repair below.
+set edge_keep_um 2.7
+set edge_keep [expr {round($edge_keep_um * $dbu)}]
+set edge_moved 0
+foreach root $clock_roots {
+  foreach net [clock_tree::clock_nets $root] {
+    set source [clock_tree::driver $net]
+    if {$source eq "" || [$source getInst] eq "NULL"} continue
+    set inst [$source getInst]
+    if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set dx 0
+    foreach macro $macro_boxes {
+      if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} continue
+      set right_gap [expr {[$box xMin] - [$macro xMax]}]
+      set left_gap [expr {[$macro xMin] - [$box xMax]}]
+      if {$right_gap >= 0 && $right_gap < $edge_keep} {
+        set dx [expr {$edge_keep - $right_gap}]
+        break
+      }
+      if {$left_gap >= 0 && $left_gap < $edge_keep} {
+        set dx [expr {$left_gap - $edge_keep}]
+        break
+      }
+    }
+    if {!$dx} continue
+    # The new place keeps the same distance from every other macro.
+    set x_min [expr {[$box xMin] + $dx}]
+    set x_max [expr {[$box xMax] + $dx}]
+    set clear 1
+    foreach macro $macro_boxes {
+      if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} continue
+      if {$x_max > [$macro xMin] - $edge_keep && $x_min < [$macro xMax] + $edge_keep} {
+        set clear 0
+      }
+    }
+    if {!$clear} {
+      puts "cts_post: [$inst getName] stays beside a macro edge: the channel is too narrow"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] $y
+    $inst setPlacementStatus PLACED
+    puts [format "cts_post: %s (%s) moved %.2f um off a macro edge" \
+      [$inst getName] [[$inst getMaster] getName] [expr {double($dx) / $dbu}]]
+    incr edge_moved
+  }
 }
+puts "cts_post: $edge_moved clock cells moved off macro side edges"
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Test inputs held by case analysis

@@ -48,6 +48,71 @@ $mux_iterm disconnect
 puts "cts_pre: write clock mux clk input held back from the tree"
 
 # ------------------------------------------------------------------------------
+# Synchronizer stages
+# ------------------------------------------------------------------------------
+
+# In run full6, hold repair put two buffers between u_mbist.u_sync_enable's
+# first and second stages, whose clocks came through different bin buffers
+# (below); the buffers take settling time from the synchronizer, and the
+# floorplan check found three cells between the stages where it allows two.
+# Each synchronizer's second stage goes into its first stage's bin, so both
+# hang below one bin buffer, and the nets from the first stage's output to
+# the second stage's D (the reset gate's) are kept from repair (dont-touch),
+# so that no buffer comes between the stages. A first stage is a register
+# named first_stage (sync_2ff, reset_sync); its second stage is the register
+# whose D it reaches through at most two cells.
+proc cts_pre_second_stage { first } {
+  set start [[$first findITerm QN] getNet]
+  if {$start eq "NULL"} { return "" }
+  set frontier [list [list $start [list $start]]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net path
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[$load getName] eq [$first getName]} continue
+        set master [$load getMaster]
+        if {[string match SDFH* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} { return [list $load $path] }
+          continue
+        }
+        if {[$master isBlock]} continue
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [list [$out getNet] [concat $path [list [$out getNet]]]]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+set sync_first {}
+set sync_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *first_stage* [$inst getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set found [cts_pre_second_stage $inst]
+  if {$found eq ""} {
+    error "cts_pre: no second stage within two cells of [$inst getName]"
+  }
+  lassign $found second path
+  dict set sync_first [$second getName] $inst
+  foreach net $path {
+    $net setDoNotTouch 1
+    incr sync_nets
+  }
+}
+puts "cts_pre: [dict size $sync_first] synchronizers, $sync_nets nets between their stages kept from repair"
+if {![dict size $sync_first]} {
+  error "cts_pre: no synchronizer first stage found"
+}
+
+# ------------------------------------------------------------------------------
 # Ungated flops behind bin buffers
 # ------------------------------------------------------------------------------
 
@@ -73,6 +138,11 @@ foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
   if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
   lassign [$iterm getAvgXY] ok x y
+  # A second stage is binned where its first stage stands.
+  set name [[$iterm getInst] getName]
+  if {[dict exists $sync_first $name]} {
+    lassign [[[dict get $sync_first $name] findITerm CLK] getAvgXY] ok x y
+  }
   set column [expr {min($bins_per_side - 1, max(0, int(($x - [$core xMin]) / $bin_width)))}]
   set row    [expr {min($bins_per_side - 1, max(0, int(($y - [$core yMin]) / $bin_height)))}]
   set key "$column,$row"

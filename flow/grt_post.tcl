@@ -35,6 +35,37 @@ puts "grt_post: after design repair, [sta::max_slew_violation_count] slew,\
   [sta::max_capacitance_violation_count] capacitance violations"
 cpr_grt_slack "after design repair"
 
+# Clock slew at the register pins is limited to 60 ps at TT. The slew step
+# after the tree (flow/cts_post.tcl) reads placement estimates, which missed
+# the leaf net that read 65.5 ps at TT at run full6's sign-off (a BUFx12
+# below lane 2's smoother stage 4 clock gate, 30 registers over 28 by 17 um).
+# On global-route parasitics of run full6's tree that net reads 48.4 ps at
+# SS; over the 953 tree nets that drive registers, sign-off at TT read a
+# median 0.70 times these SS figures, and that one net 1.35 times. The same
+# step therefore runs here on global-route parasitics with a limit of 42 ps
+# at SS (57 ps at the worst ratio seen; 36 register nets of run full6's tree
+# were over it); each pass legalizes the changed buffers and routes their
+# nets again before the next reading.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set grt_clock_slew_limit_ps 42
+set grt_clock_roots [list [[ord::get_db_block] findBTerm clk] [[ord::get_db_block] findBTerm pclk]]
+set grt_clock_roots [lmap bterm $grt_clock_roots {$bterm getNet}]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  global_route -start_incremental
+  set changed [clock_tree::slew_pass $grt_clock_roots $grt_clock_slew_limit_ps grt_post $pass]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {!$changed} break
+}
+clock_tree::report_slow $grt_clock_roots $grt_clock_slew_limit_ps grt_post
+# After these passes the timing repair below stopped at once with EST-0104
+# (inconsistent parasitics state), also after one more incremental route
+# and a fresh global-route estimate; an estimate from placement first, then
+# from global routing, let it run (a probe on run full7's tree).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
 # Timing is repaired here in bounded steps. In run full1 the flow's repair of
 # every endpoint stalled on one forward product for 2,000 iterations; the
 # setup repair here takes the worst fifth of the failing endpoints and at
@@ -44,10 +75,17 @@ cpr_grt_slack "after design repair"
 # endpoints at up to -5.1 ps in run full3. Setup is repaired to a margin of
 # 10 ps: in run full5, repaired here to 0 ps, routed wires took up to 2.5 ps
 # more from paths outside the forward product (u_rts.s3_d_omega at -2.5 ps
-# at sign-off).
+# at sign-off). In run full6 the four passes left -49.0 ps here (from
+# -57.7) on lane 1's forward stages, and lane 3's stage 5 product, not among
+# the worst here, missed by 9.6 ps at sign-off; the passes are eight and the
+# share of endpoints two fifths. Hold is repaired to 15 ps here: in run full6,
+# repaired to 10 ps, it read +3.6 ps after repair and -5.7 ps at FF at
+# sign-off (lane 0's bank word register to u_rts.s3_i), 9.3 ps lost to
+# routed wires.
+set grt_hold_margin_ps 15
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 4 -skip_last_gasp -verbose
-repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 40 -max_passes 8 -skip_last_gasp -verbose
+repair_timing -hold -setup_margin 0 -hold_margin $grt_hold_margin_ps -verbose
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

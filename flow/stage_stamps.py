@@ -49,7 +49,7 @@ STAGES = [
       "3_place.odb", "3_place.sdc"]),
     ("cts",
      ["flow/config.mk#Clock tree", "flow/cts_pre.tcl", "flow/cts_post.tcl",
-      "constraints/*.sdc"],
+      "flow/clock_tree.tcl", "constraints/*.sdc"],
      ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"]),
     ("route",
      ["flow/config.mk#Routing and finishing", "flow/grt_pre.tcl",
