@@ -56,7 +56,8 @@ The findings are listed in the following table.
                    layers for each rail                      and M9                                    run full3: VDD 2.72%, VSS 2.47%
                                                                                                        against 2.4%; run full5: VDD 2.34%,
                                                                                                        VSS 2.12%, passes; run full6: VDD
-                                                                                                       2.43%, fails, VSS 2.21%
+                                                                                                       2.43%, fails, VSS 2.21%; run full7:
+                                                                                                       VDD 2.36%, VSS 2.13%, passes
    R9    medium    The SRAM field of 94.9 um does not fit    Field about 95 um wide and centered       floorplan check in CI
                    the middle third of a 199 um outline      between the logic regions, backs of       (flow/check_floorplan.py), runs place1
                                                              neighboring banks abutted                 and place4

@@ -716,7 +716,8 @@ place4, whose cells take 13,675 um2. The die is 249.858 um by 156.060 um
 keep it: its floorplan stage sized the outline again from that run's
 synthesis (13,576 um2 of cells), to 249.264 um by 155.790 um, since the
 flow's configuration pinned no die area. The configuration has pinned
-249.858 um by 156.060 um since (flow/config.mk), for the next run.
+249.858 um by 156.060 um since (flow/config.mk); run full7 was built on
+that outline (52.8% at floorplan with run full6's synthesis).
 
 13.3 SRAM field and regions
 ---------------------------

@@ -19,3 +19,6 @@ full5-final,2026-12-24,e179010,GDS and sign-off run,127896,21981,59,-0.0217,-0.0
 full6-cts,2026-12-24,dfd91a5,clock tree with setup and hold repair,124656,21057,57,0.0,0.0,repaired with 10 ps margin (8996 buffers),n/a,n/a,Booth digits in stage 4; write clock mux hung from the BIST registers; 75 leaf clock buffers moved to their sinks; placement parasitics
 full6-grt,2026-12-24,dfd91a5,global route with bounded repair,n/a,n/a,n/a,-0.0490,-7.23,+0.0036 (537 hold buffers),0,n/a,setup repaired to a 10 ps margin on the worst fifth; lane 1 forward stages about 50 ps worse than on placement estimates
 full6-final,2026-12-24,f485c80,GDS and sign-off run,125404,21676,59,-0.0096,-0.0269,-0.0057 (FF all modes),0,0,router clean after 9 passes; sign-off FAIL on ir (VDD 2.43%); open slack and clocks (65.5 ps); mbist write port hold met
+full7-cts,2026-12-24,98fc8a5,clock tree with setup and hold repair,125301,n/a,n/a,0.0,0.0,repaired with 10 ps margin (9625 buffers),n/a,n/a,frozen outline; synchronizer stages on one clock bin and kept from repair; 83 leaf buffers moved; 137 clock cells off macro edges; placement parasitics
+full7-grt,2026-12-24,98fc8a5,global route with clock slew step and repair,n/a,n/a,n/a,-0.0258,-0.84,+0.0097 (3371 hold buffers),0,n/a,clock slew to 42 ps at SS on global routes (10 tree nets left over); setup in 8 passes on two fifths of the endpoints; hook 57 min
+full7-final,2026-12-24,98fc8a5,GDS and sign-off run,129162,21975,59,+0.0143,0.0,+0.0035 (FF all modes),0,0,router clean after 7 passes; every measured sign-off item passes; IR 2.36%/2.13%; clock pin slew 36.2 ps

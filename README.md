@@ -9,52 +9,50 @@ smooths and derotates them in a backward Rauch-Tung-Striebel pass. Firmware
 writes the gain schedules over APB. The slice is one flat level, cpr_slice,
 with ten SRAM macros, scan, memory BIST and its power grid.
 
-![Routed cpr_slice, run full6: macros in the middle field, logic either side, tap bus over the field](runs/full6_final_routing.png)
+![Routed cpr_slice, run full7: macros in the middle field, logic either side, tap bus over the field](runs/full7_final_routing.png)
 
-The picture shows run full6 after routing, 249.3 x 155.8 um.
+The picture shows run full7 after routing, 249.9 x 156.1 um.
 
 ## Targets and Results
 
 The targets of the specification and the measured results are listed below.
-Run full6 (runs/full6.rst) is the latest to reach GDS and a whole sign-off
-run, from the RTL of commit 6f1fa8a and the flow of commit dfd91a5, built by
-`make signoff RECORD=1 SIGNOFF_JOBS=8` from a clean clone of commit f485c80.
-Its verdict was SIGNOFF FAIL: 25 checks passed; slack and clocks were open
-on their pending rows; IR drop failed on VDD (2.43% against 2.4%), which had
-no pending row then. With the rows of run full6 (commit 9ea27f5), the
-sign-off command on the same database gave SIGNOFF OPEN: 26 checks passed,
-and IR drop, slack and clocks are open, as listed under Status; its record
-check held all 19 figures of runs/signoff.csv. Nothing is signed off.
+Run full7 (runs/full7.rst) is the latest to reach GDS and a whole sign-off
+run, from the RTL of commit 6f1fa8a and the flow of commit 98fc8a5, on the
+frozen outline. Its first sign-off run, in a clean clone of commit 98fc8a5,
+ended SIGNOFF FAIL only because run full6's pending rows and recorded
+figures were still in place: every measured item of slack, clocks and IR
+drop passed. With those rows removed, `make signoff RECORD=1
+SIGNOFF_JOBS=8` on the same database gave SIGNOFF PASS (29 checks passed;
+not applicable: frozen, antenna, rebuilt, levels, record; 15:47 to 16:22 on
+2026-12-24) and wrote runs/signoff.csv. cpr_slice is signed off on run
+full7.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off | setup -9.6 ps in func and mbist at SS (6 endpoints, -26.9 ps); +248.4 ps at TT, +321.4 ps at FF; shift +4.69 ns (sign-off, extracted) | full6, f485c80 |
-| Hold | met | -5.7 ps at FF in func, shift and mbist (4 endpoints, -11.4 ps), bank word to smoother stage 3; met at SS (+1.2 ps) and TT (+1.0 ps); the mbist write ports of run full5 are met (sign-off) | full6 |
-| Port registers | within 30 ps of the mean arrival | clk 26.8 ps (SS), 14.8 ps (FF); pclk 11.0 ps, 6.1 ps (own check, final SPEF); sign-off port skew 33.9 ps at SS | full6 |
-| Clock pin slew at TT | at most 60 ps | 65.5 ps on 10 of 10,121 pins, one leaf net of lane 2's smoother (sign-off) | full6 |
-| Slew, capacitance | at most 320 ps | 0 pins over, worst 235 ps at SS (sign-off) | full6 |
-| Throughput | 4.0 symbols a cycle | 4.0 (sign-off bench, test=workload) | full6 |
-| Size | 104,000 cells planned, at most 1.5 times that | 112,139 cells synthesized, 108,120 logic cells judged, 125,404 placed (sign-off size check passes) | full6 |
-| Outline | about 1.6:1 at 53% | 249.264 x 155.790 um die, 38,833 um2, 1.600:1; 53.0% at floorplan, 58.8% final. The flow sized it from run full6's synthesis, not the frozen 249.858 x 156.060 um (see Status) | full6 |
-| SLVT share | at most 25% of cells | 11.89% (own check, final database) | full6 |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (sign-off wire lengths; own check) | full6 |
-| Routing | no overflow, DRC clean | global route 0 overflow; router 0 violations after 9 passes; sign-off routing: 0 shorts, 0 opens | full6 |
-| DRC, LVS | clean | DRC passes in the deck's 80 sampled windows; LVS 0 shorts and 0 opens of 125,774 nets (metal traced to pins; the kit has no LVS deck) | full6 |
-| Scan | 16 chains on clk, 1 on pclk | 622 to 623 flops on clk, 158 on pclk; shift simulation through all 17 passes on the final netlist; one synchronizer pair has two hold buffers between its stages (own floorplan check fails) | full6 |
-| Power | recorded | 81.7 mW at TT on the workload (sign-off) | full6 |
-| Static IR drop | 2.4% at peak load | VDD 2.43% (17 mV), fails; VSS 2.21% (15.4 mV) (sign-off) | full6 |
-| Scan shift power | recorded | 13.40 mW at TT at 100 MHz, final SPEF (own check); the workload is 6.1 times larger | full6 |
-| Memory BIST on the netlist | passes | passes on the final netlist (clean and with a planted fault) (own check) | full6 |
-| Coverage | 90% of lines and branches | 100% lines, 99.9% branches (sign-off) | full6 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% in all, 90% in control (sign-off) | full6 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off | setup +14.3 ps in func and mbist at SS; +252.7 ps at TT, +298.0 ps at FF; shift +4.69 ns (sign-off, extracted) | full7, 98fc8a5 |
+| Hold | met | +4.7 ps at SS, +5.6 ps at TT, +3.5 ps at FF in func, shift and mbist (sign-off) | full7 |
+| Port registers | within 30 ps of the mean arrival | clk 22.1 ps (SS), 11.1 ps (FF); pclk 10.7 ps, 5.2 ps (own check, final SPEF); sign-off port skew 28.5 ps at SS | full7 |
+| Clock pin slew at TT | at most 60 ps | 36.2 ps (sign-off) | full7 |
+| Slew, capacitance | at most 320 ps | 0 pins over (sign-off electrical check) | full7 |
+| Throughput | 4.0 symbols a cycle | 4.0 (sign-off bench, test=workload) | full7 |
+| Size | 104,000 cells planned, at most 1.5 times that | 112,139 cells synthesized, 108,120 logic cells judged, 129,162 placed (sign-off size check passes) | full7 |
+| Outline | about 1.6:1 at 53%; 249.858 x 156.060 um from RTL freeze | 249.858 x 156.060 um die, 38,993 um2, 1.601:1; 52.8% at floorplan, 59.4% final | full7 |
+| SLVT share | at most 25% of cells | 11.63% (own check, final database) | full7 |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (sign-off wire lengths; own check) | full7 |
+| Routing | no overflow, DRC clean | global route 0 overflow; router 0 violations after 7 passes; sign-off routing: 0 shorts, 0 opens | full7 |
+| DRC, LVS | clean | DRC passes in the deck's 80 sampled windows; LVS 0 shorts and 0 opens (metal traced to pins; the kit has no LVS deck) | full7 |
+| Scan | 16 chains on clk, 1 on pclk | 622 to 623 flops on clk, 158 on pclk; shift simulation through all 17 chains on the final netlist; 35 of 35 synchronizer pairs with nothing between their stages (own checks) | full7 |
+| Power | recorded | 82.5 mW at TT on the workload (sign-off) | full7 |
+| Static IR drop | 2.4% at peak load | VDD 2.36% (16.5 mV), VSS 2.13% (sign-off) | full7 |
+| Scan shift power | recorded | 13.60 mW at TT at 100 MHz, final SPEF (own check); the workload is 6.1 times larger | full7 |
+| Memory BIST on the netlist | passes | passes on the final netlist (clean and with a planted fault) (own check) | full7 |
+| Coverage | 90% of lines and branches | 100% lines, 99.9% branches (sign-off) | full7 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% in all, 90% in control (sign-off) | full7 |
 
-The project's own checks ran on the final database after the sign-off
-command (06:48 to 07:06). Scan shift, four-state reset, memory BIST, shift
-power, layout and port clocks passed; the floorplan check failed one item:
-u_mbist.u_sync_enable's first stage reaches its second stage's D through
-two hold buffers and the reset gate, three cells, where the check allows
-two, so the pair is not seen as a pair (the scan chain does run from the
-first stage to the second). The row is in signoff/pending under floorplan.
+The project's own checks ran on the final database after each sign-off run;
+scan shift, four-state reset, memory BIST, shift power, layout, floorplan
+and port clocks all passed (15:04 to 15:20, and 16:22 to 16:38 on
+2026-12-24, with equal figures).
 
 ## Status
 
@@ -68,42 +66,33 @@ Closed: the specification, interface and review table; the bit-exact
 reference model with its generated vectors; the RTL at four lanes; the
 testbench with twelve runs, a planted fault for each review finding and
 mutants in CI; constraints for func, shift and mbist; synthesis with the ABC
-mapping to a delay target (runs/place4.rst); a floorplan whose macros stand
-clear of the rails; placement with setup met at ideal clocks; scan chains
-stitched by location, with a buffer on each scan port; one clock tree with
-the macro clock pins hung on it, the write clock mux input hung from the
-BIST registers (mbist hold at the gain RAM write ports now met) and leaf
-buffers moved to their registers; repair of design rules and timing on
-global-route parasitics; routing without overflow or violation; GDS; DRC,
-LVS, routing and electrical passing at sign-off; the hand-off views (make
-views, run full5); the sign-off figures recorded in runs/signoff.csv (run
-full6).
+mapping to a delay target (runs/place4.rst); the frozen outline; a
+floorplan whose macros stand clear of the rails; placement with setup met
+at ideal clocks; scan chains stitched by location, with a buffer on each
+scan port; one clock tree with the macro clock pins hung on it, the write
+clock mux input hung from the BIST registers, synchronizer stages on one
+clock bin with nothing between them, leaf buffers moved to their registers
+and clock cells kept off the macro edges; the clock slew step and the
+repair of design rules and timing on global-route parasitics; routing
+without overflow or violation; GDS; the sign-off run of run full7
+(SIGNOFF PASS); the hand-off views (make views, run full7).
 
-Open items, each also in signoff/pending with its figure:
+Open items and weaknesses:
 
-- Setup at SS (-9.6 ps, 6 endpoints) on lane 3's forward stage 5 Booth
-  product (from s5_real_digits to s6_product_theta), down from -21.7 ps.
-  Repair on global-route parasitics left -49.0 ps on lane 1's forward
-  stages, whose registers lie 87 to 183 um apart above the SRAM field: the
-  placement of lanes 1 and 3 is the cause now, not the stage's logic.
-- Hold at FF (-5.7 ps, 4 endpoints) in every mode, from lane 0's bank word
-  register to its smoother's stage 3, repaired to a 10 ps margin on
-  global-route wires and lost on routed wires.
-- Clock pin slew 65.5 ps at TT on 10 pins of one leaf net of lane 2's
-  smoother stage 4 (a BUFx12 and about 30 registers); the clock tree hook
-  reads slew on placement estimates, which read far below routed wires.
-- Static drop on VDD 2.43% against 2.4% (VSS 2.21%), between the upper SRAM
-  row and the gain RAMs; run full5 read 2.34% on the same grid.
-- The outline was sized again from run full6's synthesis (249.264 x 155.790
-  um, 1.600:1 at 53.0%), because the flow pinned no die area; the
-  specification fixes 249.858 x 156.060 um at RTL freeze (section 13.2).
-  flow/config.mk now pins that outline; no run has used it yet beyond the
-  CI flow through global placement.
-- The own floorplan check fails on one synchronizer pair
-  (u_mbist.u_sync_enable), between whose stages hold repair put two hold
-  buffers; the flow does not keep hold buffers out of synchronizers.
-- No ECO on the routed database was run (make eco exists; make signoff runs
-  no ECO stage).
+- The hung macro clock pins reach 49 to 72 ps after their target (run
+  full7's clock tree stage); hold repair covers their inputs, and the hook
+  prints this without correcting it.
+- Ten clock tree nets stay over 42 ps at SS on global routes (clock gates
+  and hang buffers, none driving a register); sign-off clock pin slew is
+  36.2 ps at TT.
+- After the clock slew step's edits, repair_timing stopped with EST-0104
+  (inconsistent parasitics state) unless a placement estimate and a
+  global-route estimate ran first; flow/grt_post.tcl does so. The cause was
+  not found.
+- The global route hook takes 57 minutes, and the flow to GDS about four
+  hours on 8 threads.
+- No check reads the hand-off views.
+- No ECO on the routed database was run (make eco exists; none was needed).
 - The cell count is twice the plan's 52,000 (runs/lanes.rst); LANES = 4 was
   kept for the specified throughput and ten macros.
 - At LANES = 5 lane 4 shares lane 0's bits of MBIST_MASK.
@@ -145,9 +134,9 @@ seen to fail; they are listed in the following table. With RECORD=1 the
 sign-off command also writes its main figures to runs/signoff.csv (its
 --record), which is then committed; later runs are held within 2% of it.
 SIGNOFF_JOBS sets the sign-off command's jobs (4 by default). On 8 threads,
-run full6's stages took 167 minutes to GDS (detailed routing 97 minutes at
-up to 39 GB), the sign-off command 42 minutes (-j 8) and the own checks
-18 minutes.
+run full7's stages took about four hours to GDS (global route 64 minutes,
+detailed routing 83 minutes at up to 40 GB), the sign-off command 35
+minutes (-j 8) and the own checks 16 minutes.
 
 | Check | Script | Bad input |
 |---|---|---|
@@ -162,9 +151,10 @@ up to 39 GB), the sign-off command 42 minutes (-j 8) and the own checks
 `make views` writes the hand-off views of the final result to build/views:
 GDS, netlist, SPEF and SDC, an abstract LEF, and a Liberty timing model for
 the slow and the fast corner, each written in a session of its own from the
-functional constraints without input drivers (flow/views.tcl). Run full5's
-views were written this way; run full6's were not written, and no check
-reads them yet.
+functional constraints without input drivers (flow/views.tcl). Run full7's
+views were written this way (15:47 to 15:50 on 2026-12-24); the fast model
+carries the fast delays (sym_out_valid from the clock: 517.8 ps slow, 304.7
+ps fast at the smallest load). No check reads the views yet.
 
 ## Test Command
 
