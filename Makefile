@@ -136,7 +136,8 @@ bumps:
 
 # Hand-off views of the routed block in build/views: GDS, netlist, SPEF and
 # SDC of the final result, an abstract LEF, and a Liberty timing model for
-# each corner, each written in a session of its own (flow/views.tcl).
+# each corner, each written in a session of its own (flow/views.tcl), then
+# held to the netlist, the outline and each other (flow/check_views.py).
 VIEW_DIR := $(CURDIR)/build/views
 VARIANT  ?= base
 VIEW_RESULTS = $(WORK_HOME)/results/asap7/cpr_slice/$(VARIANT)
@@ -159,6 +160,7 @@ views:
 	for view in gds v spef sdc lef; do test -s $(VIEW_DIR)/cpr_slice.$$view || exit 1; done
 	for corner in slow fast; do test -s $(VIEW_DIR)/cpr_slice_$$corner.lib || exit 1; done
 	ls -l $(VIEW_DIR)
+	python3 flow/check_views.py $(VIEW_DIR) flow/config.mk
 
 clean-flow:
 	rm -rf $(WORK_HOME)

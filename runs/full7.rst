@@ -266,7 +266,10 @@ macro edges the worst VDD point moved from a bin buffer to the macro.
   of stage time on 8 threads.
 - The cause of EST-0104 after the clock slew step's edits was not found;
   the flow works round it with a second parasitics estimate.
-- The hand-off views were written (make views, 15:47 to 15:50, one session
-  for each corner; the fast model's sym_out_valid reads 304.7 ps from the
-  clock at the smallest load against 517.8 ps in the slow one), but no
-  check reads them.
+- The hand-off views were written (make views, 15:47 to 15:50 and again
+  with its new check from 17:00 to 17:03, one session for each corner), and
+  flow/check_views.py passed on them (754 of
+  754 clock-to-output and clock tree tables faster in the fast model, 0.565
+  to 0.620 times the slow at the smallest load; LEF 249.858 x 156.060 um
+  with 778 signal pins). Both models carry VDD and VSS as input pins without
+  timing, not as pg_pin groups.

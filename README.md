@@ -91,7 +91,8 @@ Open items and weaknesses:
   not found.
 - The global route hook takes 57 minutes, and the flow to GDS about four
   hours on 8 threads.
-- No check reads the hand-off views.
+- The Liberty models carry VDD and VSS as plain input pins, not as pg_pin
+  groups (write_timing_model's output, left as written).
 - No ECO on the routed database was run (make eco exists; none was needed).
 - The cell count is twice the plan's 52,000 (runs/lanes.rst); LANES = 4 was
   kept for the specified throughput and ten macros.
@@ -108,7 +109,7 @@ Open items and weaknesses:
 | sim/ | simulation models of the two macros and of the kit cells in the wrappers |
 | model/ | bit-exact Python reference model, firmware gain computation, channel |
 | tb/ | self-checking testbench |
-| tests/ | generated vectors (tests/cases/), their generator, model check, fault patches |
+| tests/ | generated vectors (tests/cases/), their generator, model check, fault patches, gate-level checks, broken inputs of the layout and view checks |
 | constraints/ | SDC for the modes func, shift and mbist, by clock and interface |
 | flow/ | OpenROAD-flow-scripts configuration and the project's own hooks |
 | signoff/ | sign-off configuration, locked limits, open items |
@@ -147,14 +148,22 @@ minutes (-j 8) and the own checks 16 minutes.
 | SLVT share, outline aspect | flow/check_final.py | tests/layout_checks/run_bad_inputs.sh |
 | port register insertion | flow/check_port_clocks.tcl | tests/layout_checks/run_bad_inputs.sh |
 | floorplan, pins, chains, layers | flow/check_floorplan.py | tests/layout_checks/run_bad_inputs.sh |
+| hand-off views: LEF and models against the netlist and outline, fast model below slow (make views) | flow/check_views.py | tests/view_checks/run_bad_inputs.sh |
 
 `make views` writes the hand-off views of the final result to build/views:
 GDS, netlist, SPEF and SDC, an abstract LEF, and a Liberty timing model for
 the slow and the fast corner, each written in a session of its own from the
 functional constraints without input drivers (flow/views.tcl). Run full7's
-views were written this way (15:47 to 15:50 on 2026-12-24); the fast model
-carries the fast delays (sym_out_valid from the clock: 517.8 ps slow, 304.7
-ps fast at the smallest load). No check reads the views yet.
+views were written this way (make views, 17:00 to 17:03 on 2026-12-24).
+`make views` ends with flow/check_views.py (tests/view_checks), which holds
+the LEF's size to the die and its pins to the netlist's 778 port bits, the
+two models' pins to the same bits with clk and pclk as clocks, and each
+clock-to-output and clock tree delay of the fast model below the slow
+one's. On run full7's views it passed: 754
+of 754 such tables faster, the fast clock-to-output 0.565 to 0.620 times the
+slow at the smallest load. Both models carry VDD and VSS as input pins
+without timing, not as pg_pin groups, as write_timing_model writes them; the
+check notes this and does not change the models.
 
 ## Test Command
 
