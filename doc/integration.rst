@@ -78,8 +78,14 @@ The slice has no clock divider, so the chip supplies clk at the core clock
 itself (66 GBd / 64). It must be the clock that times the neighbors' symbol
 and tap registers, because the port budgets assume one clock across the
 boundary. The budgets are counted from the mean clock arrival at the slice's
-port registers, and the Liberty view will give the insertion delay from the
-clk pin to those registers. pclk is the APB clock, asynchronous to clk.
+port registers. For run full7 that mean is 423.4 ps at the slow corner and
+246.1 ps at the fast corner for clk (659 port registers), and 201.6 ps and
+111.6 ps for pclk (97), with every port register within 22.1 ps of its mean
+(the project's port clock check on the final parasitics). The Liberty views
+give each clock's insertion over all its registers as the minimum and
+maximum clock tree path: clk 321 to 451 ps slow and 201 to 268 ps fast,
+pclk 145 to 189 ps slow and 92 to 107 ps fast. pclk is the APB clock,
+asynchronous to clk.
 
 Both resets may be asserted at any time and without regard to their clock.
 Each is sampled by a synchronizer on its own clock, so the clock must run
@@ -138,27 +144,41 @@ The bumps at 50 um pitch, alternating VDD and VSS, feed the slice's M9 and M8
 directly. The IR limit of the slice is counted from the bumps, so the drop in
 the bumps and the package belongs to the chip's own budget. Slices stacked
 north to south meet the bump array at different offsets, and the slice is
-signed off at the worst offset. The offset of the block origin against the
-bump grid is recorded in this section once the floorplan is fixed.
+signed off at the worst offset. On the frozen outline (249.858 um by 156.060
+um), flow/bumps.py takes the worst offset as a VDD bump at (50, 10) um from
+the block origin, which leaves a point of the grid 108.2 um from the nearest
+bump of one rail (the best offset leaves 60.4 um); its feed points are in
+flow/power_sources.toml. Run full7's sign-off read a static drop of 2.36% on
+VDD and 2.13% on VSS there, against 2.4%.
 
 5 Hand-off Views
 ================
 
-The Makefile will build the hand-off views in the following table from the
-routed database. None of them has been built yet.
+``make views`` builds the hand-off views in the following table from the
+routed database, in build/views, and checks them (flow/check_views.py). They
+were built and checked for run full7.
 
 .. table:: Hand-off views
 
-   =======  ================================================================  =============
+   =======  ================================================================  ====================
    View     Contents                                                          Status
-   =======  ================================================================  =============
-   GDS      routed layout                                                     not built yet
-   LEF      outline, pins and routing obstructions                            not built yet
-   Liberty  port timing at the slow and fast corners                          not built yet
-   Netlist  Verilog netlist of the routed design                              not built yet
-   SPEF     extracted parasitics                                              not built yet
-   SDC      constraints of the func, shift and mbist modes                    not built yet
-   =======  ================================================================  =============
+   =======  ================================================================  ====================
+   GDS      routed layout                                                     built, run full7
+   LEF      outline, pins and routing obstructions                            built and checked,
+                                                                              run full7
+   Liberty  port timing at the slow and fast corners, each written in a       built and checked,
+            session with only its corner's libraries                          run full7
+   Netlist  Verilog netlist of the routed design                              built, run full7
+   SPEF     extracted parasitics                                              built, run full7
+   SDC      the flow's functional constraints with the scan enable free;      built, run full7
+            the shift and mbist modes are in the project's constraints
+   =======  ================================================================  ====================
+
+The check holds the LEF's size to the die and its pins and both models' pins
+to the netlist's 778 port bits, and each clock-to-output and clock tree
+delay of the fast model below the slow one's. Both models carry VDD and VSS
+as input pins without timing, not as pg_pin groups, as write_timing_model
+writes them.
 
 The kit has no layout for the SRAM and register file macros, so they appear
 in the GDS as empty cells. Their Liberty views are typical only, so timing
