@@ -165,7 +165,16 @@ pending list and wrote its 17 main figures to runs/signoff.csv::
 
 Every figure equals the first run's (setup_slack_ns 0.014335, hold_slack_ns
 0.00351, power_mw 82.4587, wire_length_um 539650). The lock check compared
-the project's limits with the locked copy and passed. frozen, which
+the project's limits with the locked copy and passed.
+
+The release run (``signoff run signoff/cpr_slice.toml -D variant=base
+--release --out build/signoff/release -j 8``, commit 7f8a9e3, 17:04 to
+17:39) read the same database, with nothing pending::
+
+   SIGNOFF PASS cpr_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its record check passed all 19 of its items against the 17 figures of
+runs/signoff.csv. frozen, which
 compares a fix or an ECO with its start database, is not applicable: no
 ECO was run and the configuration names no start database.
 

@@ -24,8 +24,11 @@ figures were still in place: every measured item of slack, clocks and IR
 drop passed. With those rows removed, `make signoff RECORD=1
 SIGNOFF_JOBS=8` on the same database gave SIGNOFF PASS (29 checks passed;
 not applicable: frozen, antenna, rebuilt, levels, record; 15:47 to 16:22 on
-2026-12-24) and wrote runs/signoff.csv. cpr_slice is signed off on run
-full7.
+2026-12-24) and wrote runs/signoff.csv. The release run of the sign-off
+command (`signoff run signoff/cpr_slice.toml -D variant=base --release`, -j
+8, commit 7f8a9e3, 17:04 to 17:39) on the same database gave SIGNOFF PASS
+with 30 checks passed, its record check passing all 19 items against
+runs/signoff.csv. cpr_slice is signed off on run full7.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
