@@ -8,7 +8,9 @@
 # ------------------------------------------------------------------------------
 
 # Status bits and the Gray-coded error count reach pclk through two-flop
-# synchronizers. One core period bounds the skew between the count's bits.
+# synchronizers. One core period bounds the skew between the count's bits,
+# which keeps it shorter than the pclk period that the count's read filter
+# relies on.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
 # The clocks are unrelated, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
@@ -34,8 +36,9 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # rst_n is asynchronous to clk, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn is sampled by reset_sync in normal operation and reaches every pclk
-# register directly in scan test. It is bounded to one pclk period.
+# presetn is sampled by reset_sync in normal operation, reaches every pclk
+# register directly in scan test, and is synchronized into clk as a level for
+# the run control. It is bounded to one pclk period.
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
 # presetn is asynchronous to pclk, so it has no hold check.
 set_false_path -hold -from [get_ports presetn]

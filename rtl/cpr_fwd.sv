@@ -7,7 +7,6 @@ module cpr_fwd (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
-  input  logic        qam16,
   input  logic        in_valid,
   input  logic [7:0]  in_i,
   input  logic [7:0]  in_q,
@@ -16,6 +15,7 @@ module cpr_fwd (
   input  logic        s1_first,
   input  logic        s1_last,
   input  logic        s1_fresh,
+  input  logic        s1_qam16,
   input  logic        s3_pilot,
   input  logic [8:0]  s3_weight_i,
   input  logic [8:0]  s3_weight_q,
@@ -148,6 +148,7 @@ module cpr_fwd (
   logic [2:0]         s2_slot;
   logic               s2_first;
   logic               s2_last;
+  logic               s2_qam16;
 
   always_ff @(posedge clk_s2) begin
     s2_i      <= s1_i;
@@ -159,6 +160,7 @@ module cpr_fwd (
     s2_slot   <= s1_slot;
     s2_first  <= s1_first;
     s2_last   <= s1_last;
+    s2_qam16  <= s1_qam16;
   end
 
   logic signed [16:0] s2_i_cos;
@@ -186,6 +188,7 @@ module cpr_fwd (
   logic [2:0]         s3_slot;
   logic               s3_first;
   logic               s3_last;
+  logic               s3_qam16;
 
   always_ff @(posedge clk_s3) begin
     s3_i_cos <= s2_i_cos;
@@ -199,6 +202,7 @@ module cpr_fwd (
     s3_slot  <= s2_slot;
     s3_first <= s2_first;
     s3_last  <= s2_last;
+    s3_qam16 <= s2_qam16;
   end
 
   logic signed [16:0] s3_sum_i;
@@ -211,7 +215,8 @@ module cpr_fwd (
   assign s3_y_i   = s3_sum_i[16:8];
   assign s3_y_q   = s3_sum_q[16:8];
 
-  // Decision weight magnitudes
+  // Decision weight magnitudes, in the format that the symbol's group
+  // opened with
   logic              s3_outer_i;
   logic              s3_outer_q;
   logic signed [8:0] s3_magnitude_i;
@@ -221,7 +226,7 @@ module cpr_fwd (
   assign s3_outer_q = (s3_y_q >= 9'sd64) || (s3_y_q < -9'sd64);
 
   always_comb begin
-    if (!qam16) begin
+    if (!s3_qam16) begin
       s3_magnitude_i = 9'sd64;
       s3_magnitude_q = 9'sd64;
     end else begin

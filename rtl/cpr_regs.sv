@@ -6,6 +6,7 @@
 module cpr_regs (
   input  logic        pclk,
   input  logic        prst,
+  input  logic        presetn,
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
@@ -65,10 +66,27 @@ module cpr_regs (
     sync_2ff u_sync (.clk(pclk), .rst(1'b0), .d(errors_gray_clk[index]), .q(errors_gray[index]));
   end
 
+  // An increment changes one bit of the Gray count, but the clk reset clears
+  // every set bit at once, and the bits cross on their own synchronizers up
+  // to one core period apart. A count is therefore taken only when two
+  // successive pclk samples agree: the core period is shorter than a pclk
+  // period, so at most one sample falls while bits are in flight, and a
+  // mixed value never repeats. Otherwise the last count taken is kept.
+  logic [15:0] errors_gray_last;
+  logic [15:0] errors_gray_held;
+  logic [15:0] errors_gray_taken;
+
+  assign errors_gray_taken = errors_gray == errors_gray_last ? errors_gray : errors_gray_held;
+
+  always_ff @(posedge pclk) begin
+    errors_gray_last <= errors_gray;
+    errors_gray_held <= errors_gray_taken;
+  end
+
   // Gray to binary
   always_comb begin
     for (int index = 0; index < 16; index++)
-      errors[index] = ^(errors_gray >> index);
+      errors[index] = ^(errors_gray_taken >> index);
   end
 
   // --------------------------------------------------------------------------
@@ -82,13 +100,30 @@ module cpr_regs (
   sync_2ff u_sync_run   (.clk(clk), .rst(rst), .d(run),   .q(run_synchronized));
   sync_2ff u_sync_qam16 (.clk(clk), .rst(rst), .d(qam16), .q(qam16_clk));
 
+  // presetn, synchronized into clk. When both resets are asserted together,
+  // the clk reset can end before presetn's internal reset has cleared CTRL,
+  // so CTRL may still hold an old run. After its own reset the clk side
+  // therefore keeps run low until it has seen presetn high; by then presetn
+  // has been sampled low by at least four pclk edges and CTRL is clear.
+  logic presetn_synchronized;
+  logic ctrl_unsettled;
+
+  sync_2ff u_sync_presetn (.clk(clk), .rst(1'b0), .d(presetn), .q(presetn_synchronized));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ctrl_unsettled <= 1'b1;
+    else if (presetn_synchronized)
+      ctrl_unsettled <= 1'b0;
+  end
+
   // run takes one more cycle than qam16, so that a write that sets run and
   // changes qam16 together never shows run before the new format.
   always_ff @(posedge clk) begin
     if (rst)
       run_clk <= 1'b0;
     else
-      run_clk <= run_synchronized;
+      run_clk <= run_synchronized && !ctrl_unsettled;
   end
 
   // --------------------------------------------------------------------------

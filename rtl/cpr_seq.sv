@@ -9,6 +9,7 @@ module cpr_seq #(
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       run,
+  input  logic                       qam16,
   input  logic                       in_valid,
   input  logic                       in_start,
   output logic [LANES-1:0]           s1_valid,
@@ -16,6 +17,7 @@ module cpr_seq #(
   output logic [LANES-1:0]           s1_first,
   output logic [LANES-1:0]           s1_last,
   output logic [LANES-1:0]           s1_fresh,
+  output logic [LANES-1:0]           s1_qam16,
   output logic                       fwd_gain_read,
   output logic [5:0]                 fwd_gain_position,
   output logic [LANES-1:0][1:0]      ram_ce,
@@ -53,6 +55,7 @@ module cpr_seq #(
   logic [2:0] slot;
   logic [5:0] position;
   logic       group_fresh;
+  logic       group_qam16;
   logic       opening;
   logic       accept;
   logic       drop;
@@ -98,6 +101,15 @@ module cpr_seq #(
     end
   end
 
+  // Each group keeps the format that held when it opened, and each symbol
+  // carries it down the forward filter. When presetn clears CTRL, qam16
+  // reaches clk one cycle before run, so the live format can change while
+  // the last symbols of a complete group are still in the filter.
+  always_ff @(posedge clk) begin
+    if (opening)
+      group_qam16 <= qam16;
+  end
+
   // Stage 1 controls use a load enable rather than a clock gate, because
   // accept is not a registered condition. Each lane has its own copy, kept
   // apart in synthesis, so that the copy is placed by the lane it drives.
@@ -115,6 +127,7 @@ module cpr_seq #(
         s1_first[lane] <= symbol_position == 6'd0;
         s1_last[lane]  <= symbol_position == 6'(LAST_POSITION);
         s1_fresh[lane] <= opening ? fresh : group_fresh;
+        s1_qam16[lane] <= opening ? qam16 : group_qam16;
       end
     end
   end

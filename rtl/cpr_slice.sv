@@ -106,6 +106,7 @@ module cpr_slice #(
   cpr_regs u_regs (
     .pclk            (pclk),
     .prst            (prst),
+    .presetn         (presetn),
     .clk             (clk),
     .rst             (rst),
     .test_mode       (test_mode),
@@ -178,6 +179,7 @@ module cpr_slice #(
   logic [LANES-1:0]           s1_first;
   logic [LANES-1:0]           s1_last;
   logic [LANES-1:0]           s1_fresh;
+  logic [LANES-1:0]           s1_qam16;
   logic                       fwd_gain_read;
   logic [5:0]                 fwd_gain_position;
   logic [LANES-1:0][1:0]      ram_ce;
@@ -198,6 +200,7 @@ module cpr_slice #(
     .clk               (clk),
     .rst               (rst),
     .run               (run),
+    .qam16             (qam16),
     .in_valid          (in_valid),
     .in_start          (in_start),
     .s1_valid          (s1_valid),
@@ -205,6 +208,7 @@ module cpr_slice #(
     .s1_first          (s1_first),
     .s1_last           (s1_last),
     .s1_fresh          (s1_fresh),
+    .s1_qam16          (s1_qam16),
     .fwd_gain_read     (fwd_gain_read),
     .fwd_gain_position (fwd_gain_position),
     .ram_ce            (ram_ce),
@@ -291,7 +295,6 @@ module cpr_slice #(
       .clk         (clk),
       .rst         (rst),
       .test_mode   (test_mode),
-      .qam16       (qam16),
       .in_valid    (lane_in_valid[n]),
       .in_i        (in_i[8*n +: 8]),
       .in_q        (in_q[8*n +: 8]),
@@ -300,6 +303,7 @@ module cpr_slice #(
       .s1_first    (s1_first[n]),
       .s1_last     (s1_last[n]),
       .s1_fresh    (s1_fresh[n]),
+      .s1_qam16    (s1_qam16[n]),
       .s3_pilot    (s3_pilot[n]),
       .s3_weight_i (s3_weight_i[n]),
       .s3_weight_q (s3_weight_q[n]),

@@ -91,7 +91,16 @@ reason = "zero bits of the identification value in the upper half of the read da
 scheme = "synchroniser"
 from   = ["u_mbist.done", "u_mbist.fail", "u_mbist.mask", "u_regs.qam16", "u_regs.run",
           "u_seq.errors[15]", "u_seq.errors_gray", "u_seq.idle"]
-reason = "status bits to pclk and control bits to clk, each through a two-flop synchronizer; the error count in Gray code, the BIST mask settled before done rises"
+reason = "status bits to pclk and control bits to clk, each through a two-flop synchronizer; the error count in Gray code, taken only when two successive pclk samples agree; the BIST mask settled before done rises"
+
+# presetn also reaches clk as a level, so that the clk side can hold run low
+# after its own reset until presetn's reset has cleared CTRL
+# (Dammam-CPR Carrier-Phase Recovery Slice, 9 Resets).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["presetn"]
+to     = ["u_regs.u_sync_presetn.first_stage"]
+reason = "presetn into clk through a two-flop synchronizer, read as a level by the run control"
 
 # Each raw reset reaches only its domain's reset synchronizer
 # (Dammam-CPR Carrier-Phase Recovery Slice, 9 Resets).
