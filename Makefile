@@ -203,7 +203,7 @@ clean-flow:
 # Model, vectors and bench
 # ------------------------------------------------------------------------------
 
-.PHONY: ci model vectors bench mutants
+.PHONY: ci model vectors bench mutants crossing-proof
 
 model:
 	python3 tests/model_check.py
@@ -217,6 +217,9 @@ bench:
 mutants:
 	signoff run signoff/cpr_slice.toml --only mutants,coverage --out build/signoff/mutants -j 4
 
+crossing-proof:
+	bash tests/crossing_checks/run.sh
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -226,6 +229,7 @@ mutants:
 ci:
 	mkdir -p build
 	python3 tests/model_check.py
+	bash tests/crossing_checks/run.sh
 	signoff run signoff/cpr_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
 	$(MAKE) ci-flow
 	$(MAKE) early PLACED_ODB=$(RESULTS)/3_3_place_gp.odb

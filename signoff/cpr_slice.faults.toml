@@ -62,3 +62,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/s5_strays_after_reset.patch"
 fails = "bench"
+
+# C1: slicer format taken live from CTRL
+[[fault]]
+patch = "tests/faults/c1_live_format_at_slicer.patch"
+fails = "bench"
+
+# C2: run seen before presetn's reset has cleared CTRL
+[[fault]]
+patch = "tests/faults/c2_run_before_presetn_clears.patch"
+fails = "bench"
+
+# C3: GROUP_ERRORS decoded without the read filter
+[[fault]]
+name    = "group_errors_unfiltered"
+patch   = "tests/faults/c3_group_errors_unfiltered.patch"
+command = "bash tests/crossing_checks/run.sh --design"
+says    = "filter.log does not say"

@@ -189,35 +189,53 @@ module cpr_slice_tb;
   // Test cases
   // ==========================================================================
 
-  // Slot 0 holds the main case of a run and slot 1 its second case (resets_b, gain_b)
+  // Slot 0 holds the main case of a run, slot 1 its second case (resets_b, gain_b)
+  // and slot 2 a third (resets_c).
   logic [31:0] cfg_a    [0:3];
   logic [31:0] cfg_b    [0:3];
+  logic [31:0] cfg_c    [0:3];
   logic [63:0] gain_a   [0:127];
   logic [63:0] gain_b   [0:127];
+  logic [63:0] gain_c   [0:127];
   logic [71:0] stim_a   [0:STIM_DEPTH-1];
   logic [71:0] stim_b   [0:STIM_DEPTH-1];
+  logic [71:0] stim_c   [0:STIM_DEPTH-1];
   logic [79:0] expect_a [0:EXPECT_DEPTH-1];
   logic [79:0] expect_b [0:EXPECT_DEPTH-1];
+  logic [79:0] expect_c [0:EXPECT_DEPTH-1];
   logic [79:0] tx_a     [0:EXPECT_DEPTH-1];
 
-  int stim_count    [0:1];
-  int expect_count  [0:1];
-  int group_count   [0:1];
-  int drops_count   [0:1];
-  int first_group   [0:1];
-  bit qam16_of      [0:1];
-  bit tx_present    [0:1];
+  string case_name     [0:2];
+  int    stim_count    [0:2];
+  int    expect_count  [0:2];
+  int    group_count   [0:2];
+  int    drops_count   [0:2];
+  int    first_group   [0:2];
+  bit    qam16_of      [0:2];
+  bit    tx_present    [0:2];
 
   function automatic logic [71:0] stim_line(input int slot, input int index);
-    return (slot == 0) ? stim_a[index] : stim_b[index];
+    case (slot)
+      0:       return stim_a[index];
+      1:       return stim_b[index];
+      default: return stim_c[index];
+    endcase
   endfunction
 
   function automatic logic [63:0] gain_word(input int slot, input int index);
-    return (slot == 0) ? gain_a[index] : gain_b[index];
+    case (slot)
+      0:       return gain_a[index];
+      1:       return gain_b[index];
+      default: return gain_c[index];
+    endcase
   endfunction
 
   function automatic logic [79:0] expect_line(input int slot, input int index);
-    return (slot == 0) ? expect_a[index] : expect_b[index];
+    case (slot)
+      0:       return expect_a[index];
+      1:       return expect_b[index];
+      default: return expect_c[index];
+    endcase
   endfunction
 
   task automatic load_case(input int slot, input string name);
@@ -229,13 +247,19 @@ module cpr_slice_tb;
     for (int n = 0; n < 4; n++) begin
       cfg_a[n] = 'x;
       cfg_b[n] = 'x;
+      cfg_c[n] = 'x;
     end
-    if (slot == 0)
-      $readmemh({base, ".cfg.hex"}, cfg_a);
-    else
-      $readmemh({base, ".cfg.hex"}, cfg_b);
+    case (slot)
+      0:       $readmemh({base, ".cfg.hex"}, cfg_a);
+      1:       $readmemh({base, ".cfg.hex"}, cfg_b);
+      default: $readmemh({base, ".cfg.hex"}, cfg_c);
+    endcase
     for (int n = 0; n < 4; n++)
-      cfg[n] = (slot == 0) ? cfg_a[n] : cfg_b[n];
+      case (slot)
+        0:       cfg[n] = cfg_a[n];
+        1:       cfg[n] = cfg_b[n];
+        default: cfg[n] = cfg_c[n];
+      endcase
     if (^{cfg[0], cfg[1], cfg[2], cfg[3]} === 1'bx) begin
       fail($sformatf("%s.cfg.hex is missing or short", name));
       return;
@@ -244,25 +268,35 @@ module cpr_slice_tb;
       fail($sformatf("%s.cfg.hex holds values out of range", name));
       return;
     end
+    case_name[slot]    = name;
     qam16_of[slot]     = cfg[0][0];
     stim_count[slot]   = cfg[1];
     expect_count[slot] = cfg[2];
     tx_present[slot]   = cfg[3][0];
 
     // Gains, stimulus and expectation
-    if (slot == 0) begin
-      $readmemh({base, ".gain.hex"}, gain_a);
-      $readmemh({base, ".stim.hex"}, stim_a, 0, stim_count[0] - 1);
-      if (expect_count[0] > 0)
-        $readmemh({base, ".expect.hex"}, expect_a, 0, expect_count[0] - 1);
-      if (tx_present[0])
-        $readmemh({base, ".tx.hex"}, tx_a, 0, expect_count[0] - 1);
-    end else begin
-      $readmemh({base, ".gain.hex"}, gain_b);
-      $readmemh({base, ".stim.hex"}, stim_b, 0, stim_count[1] - 1);
-      if (expect_count[1] > 0)
-        $readmemh({base, ".expect.hex"}, expect_b, 0, expect_count[1] - 1);
-    end
+    case (slot)
+      0: begin
+        $readmemh({base, ".gain.hex"}, gain_a);
+        $readmemh({base, ".stim.hex"}, stim_a, 0, stim_count[0] - 1);
+        if (expect_count[0] > 0)
+          $readmemh({base, ".expect.hex"}, expect_a, 0, expect_count[0] - 1);
+        if (tx_present[0])
+          $readmemh({base, ".tx.hex"}, tx_a, 0, expect_count[0] - 1);
+      end
+      1: begin
+        $readmemh({base, ".gain.hex"}, gain_b);
+        $readmemh({base, ".stim.hex"}, stim_b, 0, stim_count[1] - 1);
+        if (expect_count[1] > 0)
+          $readmemh({base, ".expect.hex"}, expect_b, 0, expect_count[1] - 1);
+      end
+      default: begin
+        $readmemh({base, ".gain.hex"}, gain_c);
+        $readmemh({base, ".stim.hex"}, stim_c, 0, stim_count[2] - 1);
+        if (expect_count[2] > 0)
+          $readmemh({base, ".expect.hex"}, expect_c, 0, expect_count[2] - 1);
+      end
+    endcase
     if (tx_present[slot] && slot != 0)
       fail($sformatf("%s carries transmitted symbols, which only a main case may", name));
 
@@ -1090,6 +1124,241 @@ module cpr_slice_tb;
     reset_both();
 
     final_register_checks(0, 1'b1);
+
+    // presetn at the end of a group, then both resets with run set
+    sweep_presetn_group_end();
+    sweep_resets_together();
+    start_lanes(1'b1);
+    final_register_checks(0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Crossings at reset
+  // ==========================================================================
+
+  // E0 to the edge after which a gapless group's first transfer is driven
+  localparam int GROUP_LATENCY = 18;
+
+  // pclk edges from the reference edge to the one before presetn falls
+  localparam int PRESETN_LEAD = 21;
+
+  real clk_period_ns  = 0.0;
+  real pclk_period_ns = 0.0;
+  real pclk_rise_ns   = 0.0;
+
+  always @(posedge pclk)
+    pclk_rise_ns = $realtime;
+
+  // Periods as simulated, which round the half periods to the time precision
+  task automatic measure_periods();
+    real first_ns;
+    @(posedge clk);
+    first_ns = $realtime;
+    @(posedge clk);
+    clk_period_ns = $realtime - first_ns;
+    @(posedge pclk);
+    first_ns = $realtime;
+    @(posedge pclk);
+    pclk_period_ns = $realtime - first_ns;
+  endtask
+
+  // The slot's first group from WAIT_FRESH, with presetn timed so that run
+  // falls at the sequencer the given number of edges after E0
+  task automatic presetn_at_group_end(input int edges, input int slot);
+    real reference_ns;
+    real acting_ns;
+    real group_end_ns;
+    int  lead_edges;
+    int  first_beat;
+    int  last_beat;
+    int  beats;
+    int  seen;
+
+    start_lanes(1'b1);
+    set_check(slot, GROUP);
+    $display("presetn at the end of a group of %s, run low at the sequencer %0d edges after E0",
+             case_name[slot], edges);
+
+    // Place line 0 against a pclk edge
+    @(posedge pclk);
+    reference_ns = $realtime;
+    @(negedge clk);
+    lead_edges = int'($ceil((reference_ns + (PRESETN_LEAD + 3) * pclk_period_ns - $realtime
+                             - (GROUP - 0.5) * clk_period_ns) / clk_period_ns)) + 2 - edges;
+    if (lead_edges < 0) begin
+      fail($sformatf("presetn cannot act %0d edges after E0 from this pclk edge", edges));
+      return;
+    end
+
+    fork
+      begin
+        repeat (lead_edges) @(negedge clk);
+        drive_raw(stim_line(slot, 0));
+        send_lines(slot, 1, GROUP - 1);
+        @(posedge clk);
+        group_end_ns = $realtime;
+        send_idle();
+
+        // Output window
+        first_beat = -1;
+        last_beat  = -1;
+        beats      = 0;
+        for (int n = 1; n <= GROUP_LATENCY + GROUP + 8; n++) begin
+          @(negedge clk);
+          if (sym_out_valid === 1'b1) begin
+            if (first_beat < 0)
+              first_beat = n;
+            last_beat = n;
+            beats++;
+          end
+        end
+      end
+      begin
+        repeat (PRESETN_LEAD) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (3) @(posedge pclk);
+        acting_ns = $realtime;
+        repeat (PRESETN_CYCLES - 3) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+
+    // CTRL clears at the third pclk edge that samples presetn low, and run
+    // reaches the sequencer three clk edges later
+    seen = int'($ceil((acting_ns - group_end_ns) / clk_period_ns)) + 2;
+    if (seen != edges)
+      fail($sformatf("run fell at the sequencer %0d edges after E0, %0d were aimed at", seen, edges));
+    if (beats != GROUP || first_beat != GROUP_LATENCY || last_beat != GROUP_LATENCY + GROUP - 1)
+      fail($sformatf("%0d beats left from E0 + %0d to E0 + %0d, expected %0d from E0 + %0d",
+                     beats, first_beat, last_beat, GROUP, GROUP_LATENCY));
+    wait_beats();
+
+    first_read_after_presetn();
+    apb_expect(ADDR_CTRL, 32'h0, 32'h3);
+    wait_idle();
+    apb_expect(ADDR_GROUP_ERRORS, 32'h0, 32'hffff);
+  endtask
+
+  // resets_c is resets_b with position 39 written as a plain position. Its
+  // last symbols then take decision weights, which depend on the format.
+  task automatic sweep_presetn_group_end();
+    logic [63:0] last_b;
+    logic [63:0] last_c;
+    load_case(2, "resets_c");
+    if (error_count > 0)
+      return;
+    last_b = gain_b[39];
+    last_c = gain_c[39];
+    if (!qam16_of[1] || first_group[1] != GROUP || last_b[31] !== 1'b1) begin
+      fail("resets_b must open with a gapless 16QAM group and have a pilot at position 39");
+      return;
+    end
+    if (!qam16_of[2] || first_group[2] != GROUP || last_c[31] !== 1'b0) begin
+      fail("resets_c must open with a gapless 16QAM group and have no pilot at position 39");
+      return;
+    end
+    for (int n = 0; n < GROUP; n++)
+      if (stim_c[n] !== stim_b[n]) begin
+        fail($sformatf("resets_c and resets_b differ at stimulus line %0d", n));
+        return;
+      end
+    measure_periods();
+
+    // Pilot at position 39
+    for (int edges = 1; edges <= 8; edges++)
+      presetn_at_group_end(edges, 1);
+
+    // Decision at position 39
+    load_gains(2, 1'b0);
+    for (int edges = 1; edges <= 8; edges++)
+      presetn_at_group_end(edges, 2);
+    load_gains(1, 1'b0);
+  endtask
+
+  // Both resets at their minimums with run set and symbols in every cycle,
+  // then resets_b's first group with its start sampled at E1 + offset
+  task automatic resets_together(input int offset, input real phase);
+    int          line;
+    logic [31:0] data;
+
+    start_lanes(1'b1);
+    set_check(1, 0);
+
+    // resets_a's first group is open when both resets fall
+    line = 0;
+    do begin
+      @(negedge clk);
+      drive_raw(stim_a[line]);
+      line++;
+    end while (line < 8 || $realtime - pclk_rise_ns < phase || $realtime - pclk_rise_ns >= phase + 1.0);
+    rst_n            = 1'b0;
+    presetn          = 1'b0;
+    quiet_from_cycle = cycle + 3;
+
+    fork
+      begin
+        repeat (PRESETN_CYCLES) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        for (int n = 0; n < RST_N_CYCLES; n++) begin
+          @(posedge clk);
+          @(negedge clk);
+          if (n < RST_N_CYCLES - 1) begin
+            drive_raw({6'b0, 2'b01, stim_a[line][63:0]});
+            line++;
+          end
+        end
+        rst_n = 1'b1;
+
+        // The symbol driven at the release is sampled at E1
+        for (int n = 0; n < offset; n++) begin
+          drive_raw({6'b0, 2'b01, stim_a[line][63:0]});
+          line++;
+          @(negedge clk);
+        end
+        drive_raw(stim_b[0]);
+        send_lines(1, 1, GROUP - 1);
+        send_idle();
+      end
+    join
+    repeat (GROUP_LATENCY + 24) @(negedge clk);
+
+    first_read_after_presetn();
+    apb_read(ADDR_CTRL, data, 1'b0);
+    if (data[1:0] !== 2'b00)
+      fail($sformatf("CTRL reads 0x%08h after both resets, start at E1 + %0d, pclk phase %0.1f ns",
+                     data, offset, phase));
+    wait_idle();
+    apb_read(ADDR_GROUP_ERRORS, data, 1'b0);
+    if (data[15:0] !== 16'h0)
+      fail($sformatf("GROUP_ERRORS reads %0d after both resets, start at E1 + %0d, pclk phase %0.1f ns",
+                     data[15:0], offset, phase));
+  endtask
+
+  // Three pclk phases for each offset, and every phase step over the sweep
+  task automatic sweep_resets_together();
+    for (int offset = 0; offset <= 22; offset++)
+      for (int n = 0; n < 3; n++)
+        resets_together(offset, 0.2 + 0.9 * ((3 * offset + n) % 10));
+  endtask
+
+  task automatic run_reset_crossings(input string name);
+    load_case(0, "resets_a");
+    load_case(1, "resets_b");
+    if (error_count > 0)
+      return;
+    power_up();
+    load_gains(1, 1'b0);
+    if (name == "presetn_group_end")
+      sweep_presetn_group_end();
+    else
+      sweep_resets_together();
+    start_lanes(1'b1);
+    final_register_checks(0, 1'b1);
   endtask
 
   // ==========================================================================
@@ -1349,6 +1618,8 @@ module cpr_slice_tb;
     // Any other name is a vector case in tests/cases
     if (test_name == "resets")
       run_resets();
+    else if (test_name == "presetn_group_end" || test_name == "resets_together")
+      run_reset_crossings(test_name);
     else if (test_name == "gain_rules")
       run_gain_rules();
     else if (test_name == "mbist")

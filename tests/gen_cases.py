@@ -6,6 +6,7 @@
 
 import math
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -264,6 +265,16 @@ def case_resets_b():
     return gapless("resets_b", link, channel_for(link), 3, seed=110)
 
 
+# resets_b with position 39 written as a plain position, so that the last
+# symbols of a group take decision weights and depend on the format.
+def case_resets_c():
+    case = case_resets_b()
+    forward, smoother = gain_words(case["link"])
+    last = model.ForwardGain.from_word(forward[model.LAST])
+    forward[model.LAST] = replace(last, pilot=False, wi=0, wq=0).word()
+    return dict(case, name="resets_c", words=(forward, smoother))
+
+
 def gain_cases():
     link_a = qam16_link(PILOTS_WORKLOAD, snr_db=20.0, linewidth_hz=100e3, drift_hz=1e6)
     link_b = qam16_link(PILOTS_WORKLOAD, snr_db=14.0, linewidth_hz=500e3, drift_hz=100e6)
@@ -303,7 +314,7 @@ def all_cases():
     return [case_workload(), case_qpsk(), case_gaps(), case_stop_end(),
             case_early_start(), case_stray(), case_turn_qpsk(),
             case_turn_qam16(), case_resets_a(), case_resets_b(),
-            *gain_cases(), case_gain_stress()]
+            case_resets_c(), *gain_cases(), case_gain_stress()]
 
 
 # ----------------------------------------------------------------------------

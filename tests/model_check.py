@@ -419,7 +419,7 @@ def check_quarter_turn():
 def check_cases():
     folder = ROOT / "tests" / "cases"
     names = sorted(p.name[:-len(".cfg.hex")] for p in folder.glob("*.cfg.hex"))
-    check(len(names) == 13, f"thirteen cases in tests/cases ({len(names)})")
+    check(len(names) == 14, f"fourteen cases in tests/cases ({len(names)})")
 
     for name in names:
         base = folder / name
