@@ -172,12 +172,27 @@ They are listed in the following table.
    Signal                                        Direction    Bits  Depth
    ============================================  ===========  ====  =====
    CTRL.run, CTRL.qam16                          pclk to clk  2     2
+   presetn (run held after the clk reset)        pin to clk   1     2
    test_mbist_en (BIST start)                    pin to clk   1     2
    test_mbist_en (STATUS.mbist_en, gain writes)  pin to pclk  1     2
    STATUS.idle, mbist_done, mbist_fail           clk to pclk  3     2
    MBIST_MASK                                    clk to pclk  10    2
    GROUP_ERRORS (Gray code)                      clk to pclk  16    2
    ============================================  ===========  ====  =====
+
+An increment changes one bit of the Gray count, but the clk reset clears every
+set bit at once. The pclk side therefore takes a count only when two
+successive pclk samples agree, and keeps the last count taken otherwise. This
+relies on the bits arriving within one pclk period of each other, which the
+constraints bound to one core period. A read then returns a count that the
+counter held, and the current count once it has stood for four pclk cycles.
+The project's proof of the crossing allows one change in each pclk cycle. Two
+changes within one pclk cycle, which only a group dropped within 10 ns of
+opening can make, are outside it.
+The bits of STATUS and MBIST_MASK are flags of their own and are not filtered.
+A read while test_mbist_en falls or rst_n acts can return some of them cleared
+and others not, so the procedure of 3.2 reads them while test_mbist_en is
+high.
 
 2.3 Modes
 ---------
@@ -250,7 +265,8 @@ domains out of reset, as follows.
 Done, fail and the mask hold while test_mbist_en stays high. Gain writes are
 refused while the synchronized test_mbist_en is high. An rst_n during a run
 clears it, and if test_mbist_en is still high the run starts again from the
-beginning once the reset ends. For run full7 BIST passed on the final netlist
+beginning once the reset ends. This holds also when the run had finished, and
+E3 counts as edge 1 of the new run. For run full7 BIST passed on the final netlist
 in gate-level simulation, and a fault planted in the smoother gain RAM set
 fail (the project's BIST check).
 
@@ -426,9 +442,10 @@ wherever these notes or the specification give them.
    test_mbist_en switching   The pin selects the gain RAMs' write clock without a synchronizer.
                              A change during a gain write was neither timed nor simulated, and
                              is excluded only by the procedure of 3.2.
-   Synchronizers             The sign-off crossing check judges their structure only. The Gray
-                             coding of GROUP_ERRORS and the stability of the status bits rest
-                             on the testbench.
+   Synchronizers             The sign-off crossing check judges their structure only. The read
+                             filter of GROUP_ERRORS is proved by the project's crossing check
+                             for at most one change of the count in each pclk cycle (2.2).
+                             The stability of the other status bits rests on the testbench.
    Clock insertion at TT     Measured by the sign-off clock check only (2.1).
    Power at SS and FF        Not measured. Power is read at TT, without glitch power, because
                              the activity comes from a simulation without cell delays.

@@ -75,17 +75,26 @@ already set, the first symbol that can be accepted is the one sampled at E5,
 and it must carry sym_in_start. The internal reset releases after E2, and the
 run bit reaches the sequencer after E4 through its synchronizer.
 
+A change of CTRL, at the pclk edge that completes a write or at the third pclk
+edge that samples presetn low, is seen first by the symbol sampled at the
+third rising edge of clk after that pclk edge (one edge later if the
+synchronizer resolves late). After a reset of the clk domain, run is seen
+only once presetn has been sampled high in clk, so a clk reset that ends
+while presetn is still asserted never lets a symbol in on the CTRL value that
+presetn's reset clears.
+
 2.2 Output
 ----------
 
 Each complete group leaves as 240 transfers in reverse address order, from
-position 39 slot 5 down to position 0 slot 0, with sym_out_valid high. With
-gapless input a group leaves in 240 consecutive cycles.
+position 39 slot 5 down to position 0 slot 0, with sym_out_valid high. Every
+symbol of a group is sliced in the format that CTRL.qam16 gave when the group
+opened.
 
 Let E0 be the rising edge of clk that samples a group's last symbol (address
-239) at the pins into the boundary register. With gapless input the group's
-first transfer is driven after edge E0 + 18, so the receiving register samples
-it at E0 + 19. The 18 cycles after the boundary register are six forward
+239) at the pins into the boundary register. Each complete group leaves as 240
+transfers in consecutive cycles, and its first transfer is sampled at E0 + 19,
+whatever gaps the input had. The transfer is driven after edge E0 + 18. The 18 cycles after the boundary register are six forward
 stages, the bank word, the write staging, the SRAM write with the swap, the
 SRAM read, the lane register and seven smoother stages.
 
@@ -117,7 +126,8 @@ a refused read returns 0.
    Address          Name          Access  Contents
    ===============  ============  ======  ====================================================
    0x000            ID            RO      0x4350_5201
-   0x004            CTRL          RW      [0] run, [1] qam16 (0 QPSK, 1 16QAM)
+   0x004            CTRL          RW      [0] run, [1] qam16 (0 QPSK, 1 16QAM), bits 31:2
+                                          read as 0 and are ignored on write
    0x008            STATUS        RO      [0] idle, [1] mbist_done, [2] mbist_fail,
                                           [3] mbist_en (synchronized)
    0x00C            GROUP_ERRORS  RO      [15:0] dropped and stray groups, wraps at 2^16
@@ -134,13 +144,18 @@ error. One holding register serves both tables, so a HI write commits the last
 accepted LO write of either table. CTRL and the holding register are reset to
 zero. The status fields follow the clk domain through two-flop synchronizers
 that have no reset, so the first read after presetn returns current status.
+GROUP_ERRORS returns a count only after two successive pclk samples of it
+agree, and the last such count otherwise, so a read returns a count that the
+counter held. A new count is readable one pclk cycle after the other status
+fields would show it.
 
 4.2 Access after reset
 ----------------------
 
 Let P1 be the first rising edge of pclk that samples presetn high.
 apb_pready rises after P3, so the first access completes at P4, and a transfer
-that waited through the reset completes then too.
+that waited through the reset completes then too. A transfer that waited
+through the reset is decided at P3, from the state that the reset left.
 
 5 Outcomes Where Requests Meet
 ==============================
@@ -159,7 +174,8 @@ resource is given in the following table.
    Gain write while test_mbist_en is      refused with pslverr, table unchanged, BIST unaffected
    high (synchronized)
    Gain LO write that is refused          holding register unchanged
-   CTRL.qam16 changed while run is 1      refused with pslverr, CTRL unchanged
+   CTRL.qam16 changed while run is 1,     refused with pslverr, CTRL unchanged
+   also by a write that clears run
    CTRL write with run 1 to 0             accepted. The lanes stop as the specification says
    Early group start                      the partial group is dropped and counts one error, the
                                           new group starts from the reset state
@@ -177,5 +193,7 @@ resource is given in the following table.
    First symbol after rst_n               ignored until the internal reset releases and a start
                                           arrives with run set
    BIST start                             rising test_mbist_en (synchronized) starts one run
-   BIST result                            done and fail hold until test_mbist_en falls, then clear
+   BIST result                            done and fail hold until test_mbist_en falls, and clear
+                                          at the third rising edge of clk that samples it low. A
+                                          run that ends before then may raise done until that edge
    =====================================  ========================================================

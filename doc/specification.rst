@@ -83,6 +83,14 @@ comparison of the two RTL versions was made. The bench (16 of 16 items),
 coverage (100% of lines, 99.9% of branches) and mutants (30 of 30, 18 of 20
 in control logic, the same two survivors) passed again on the changed RTL.
 
+A second change followed on 2026-12-25, for three defects in the crossings
+between pclk and clk found after release 1.0: each group keeps the format it
+opened with (6.1), the clk side holds run low after its own reset until it
+has seen presetn high (9), and GROUP_ERRORS is read through a filter
+(interface specification, 4.1). The bench has a run for each of the first two
+that fails on the earlier RTL, and the third has a proof of its own. The
+change and its runs are recorded in run full9.
+
 2 Clocks and Modes
 ==================
 
@@ -270,8 +278,9 @@ is given in the following table.
    abs(r) < abs(e), e <= 0   3  r   about -90 degrees
    ========================  =  ==  ==================
 
-After the turn the pilot error can still be up to 45 degrees, so a lane that
-starts near 45 degrees can make decision errors in its first group.
+After the turn the pilot error can still be up to 45 degrees, so a lane can
+make decision errors until the filter has pulled in, which with 16QAM can last
+beyond its first group.
 
 4.2 Stage plan
 --------------
@@ -360,7 +369,9 @@ following table.
 Symbols arrive in slot order. The address a = 6 k + s of position k and slot
 s runs from 0 to 239 within a group, and ``sym_in_start`` marks address 0.
 The sequencer counts the addresses of accepted symbols. A group is complete
-when its 240th symbol has been accepted.
+when its 240th symbol has been accepted. The group keeps the format that
+CTRL.qam16 gave when it opened, and each symbol carries it to the slicer, so
+a change of CTRL.qam16 by presetn never reaches symbols already accepted.
 
 6.2 Banks
 ---------
@@ -380,9 +391,9 @@ slot, one symbol for each lane in every cycle of the read.
 6.3 Latency
 -----------
 
-With gapless input, the first output symbol of a group (address 239) leaves
-18 cycles after the group's last symbol is sampled at the pins. The interface
-specification gives the edges.
+The first output symbol of a group (address 239) leaves 18 cycles after the
+group's last symbol is sampled at the pins, whatever gaps the input had. The
+interface specification gives the edges.
 
 6.4 Sequencer states
 --------------------
@@ -543,7 +554,9 @@ No port accepts a transfer while the logic behind it is in reset.
                   low until one pclk cycle after the internal reset releases (interface
                   section 4.2). The clk domain, the gain tables and
                   the tap bus are not reset.
-   both           All of the above.
+   both           All of the above. After its own reset the clk side keeps run low until
+                  it has sampled presetn high, so no group opens on the CTRL value that
+                  presetn's reset clears, even where the clk reset ends first.
    =============  ==========================================================================
 
 The two tap bus stages have no reset, so a reset of this slice never drops a

@@ -60,7 +60,8 @@ takes a few seconds.
 
 ## 4 Results
 
-The two proofs gave the results in the following table.
+The two proofs gave the results in the following table, on the RTL of
+commit 6348035 (run.sh, 2026-12-25).
 
 | Input | Result | Time |
 |---|---|---|
