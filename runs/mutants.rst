@@ -101,7 +101,8 @@ The invariant was proved for the frozen cpr_seq (tests/mutant_checks/
 seq_swap.sby, with the property in swap_property.sv). The proof holds for
 every input sequence, resets included, from any register state once a reset
 has been seen, so it covers the sequencer in every use in the slice. abc pdr
-proved it in 91 s (2026-12-24, 20:59 to 21:00). The proof is run with
+proved it in 91 s (2026-12-24, 20:59 to 21:00), and in 135 s on the cpr_seq
+of commit 6348035, which adds the group format register (2026-12-25). The proof is run with
 ``sby -f -d WORKDIR tests/mutant_checks/seq_swap.sby``.
 
 4 Bad inputs
@@ -109,8 +110,11 @@ proved it in 91 s (2026-12-24, 20:59 to 21:00). The proof is run with
 
 tests/mutant_checks/run_bad_inputs.sh builds broken copies of the RTL in
 its work folder (``WORK``, build/mutant_checks by default) and exits 0 only
-when each fails as listed in the following table. It ran on 2026-12-24 from
-20:57 to 21:03 with ``WORK=... JOBS=3`` and ended with "0 cases missed".
+when each fails as listed in the following table. It ran on 2026-12-25 from
+12:00 to 12:05 with ``WORK=... JOBS=3``, on the RTL of commit 6348035, and
+ended with "0 cases missed". The early full flag is searched for by bounded
+model checking (abc bmc3, 48 cycles), because pdr passed its 15 minute
+time-out on that copy once the group format register was added to cpr_seq.
 
 .. table:: Bad inputs
 
@@ -122,8 +126,8 @@ when each fails as listed in the following table. It ran on 2026-12-24 from
                                                                               cpr_slice_tb.dut.g_lane[0].u_rts.u_gate_s3.u_icg"
    gate_unwatched              clock_gate on the RVT ICG cell                 "0 clock gates are watched, expected 119"
    bank_full_early             full flag at every address 7 modulo 32         "Assert failed in cpr_seq", counterexample at
-                                                                              step 37, 129 s
-   (clean cpr_seq)             none                                           proof passes, 91 s
+                                                                              step 31 (bmc3), under 1 s
+   (clean cpr_seq)             none                                           proof passes, 135 s
    ==========================  =============================================  ==================================================
 
 A full flag at one wrong address per group (address 39, say) is no bad

@@ -93,13 +93,19 @@ bench gate_unwatched
 
 prove() {
   local name=$1 source=$2
+  shift 2
   sed -e "s|^\.\./\.\./rtl/cpr_seq\.sv|$source|" -e "s|^swap_property\.sv|$HERE/swap_property.sv|" \
-    "$HERE/seq_swap.sby" > "$WORK/$name.sby"
+    "$@" "$HERE/seq_swap.sby" > "$WORK/$name.sby"
   sby -f -d "$WORK/$name" "$WORK/$name.sby" > "$WORK/$name.log" 2>&1
 }
 
 prove swap_clean "$ROOT/rtl/cpr_seq.sv"
-prove swap_bank_full_early "$WORK/bank_full_early/rtl/cpr_seq.sv"
+
+# The early full flag is searched for by bounded model checking over 48
+# cycles. pdr passed its 15 minute time-out on this copy once the group format
+# register was added to cpr_seq, while bmc3 finds the failure in seconds.
+prove swap_bank_full_early "$WORK/bank_full_early/rtl/cpr_seq.sv" \
+  -e "s|^mode prove|mode bmc\ndepth 48|" -e "s|^abc pdr|abc bmc3|"
 
 # ------------------------------------------------------------------------------
 # Verdict
