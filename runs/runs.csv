@@ -29,3 +29,10 @@ full8-cts,2026-12-24,435526d,clock tree with setup and hold repair,125301,n/a,n/
 full8-grt,2026-12-24,435526d,global route with clock slew step and repair,n/a,n/a,n/a,-0.0258,-0.84,+0.0097 (3371 hold buffers),0,n/a,DEF and route guides identical to run full7's; hook 53 min (stage 61 min)
 full8-route,2026-12-24,435526d,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,router clean after 7 passes as in run full7; 539650 um; DEF identical to run full7's
 full8-final,2026-12-24,0357df6,GDS and sign-off run from an empty build folder,129162,21975,59,+0.0143,0.0,+0.0035 (FF all modes),0,0,SIGNOFF PASS and release run SIGNOFF PASS; every figure equal to run full7's; IR at 1.25 times 2.777%/2.493%; own checks pass
+full9-synth,2026-12-25,6348035,synthesis from an empty build folder,113908,n/a,n/a,n/a,n/a,n/a,n/a,n/a,RTL with the crossing mends (group format; run held after both resets; GROUP_ERRORS read filter)
+full9-floorplan,2026-12-25,6348035,floorplan,114062,19846,53,+0.1487,0.0,-0.0153,n/a,n/a,36 synchronizers (one more: presetn into clk)
+full9-place,2026-12-25,6348035,detailed placement with setup repair,120529,20868,56,-0.0809,-2.80,-0.0062,n/a,n/a,flow report at SS with ideal clocks: setup met
+full9-cts,2026-12-25,6348035,clock tree with setup and hold repair,126530,n/a,n/a,0.0,0.0,repaired with 10 ps margin (9189 buffers),n/a,n/a,121 clock cells moved off macro edges
+full9-grt,2026-12-25,6348035,global route with clock slew step and repair,n/a,n/a,n/a,-0.0360,-1.16,+0.0107 (781 hold buffers),0,n/a,hook from -90.6 ps; 54 min (stage 62 min); 8 tree nets over 42 ps at SS
+full9-route,2026-12-25,6348035,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,router clean after 5 passes; 542761 um; 75 min at 40.1 GB
+full9-final,2026-12-25,d111fbf,GDS and sign-off run from an empty build folder,130203,22255,60,+0.0133,0.0,+0.0044 (FF all modes),0,0,SIGNOFF PASS with --record; IR at 1.25 times 2.765%/2.487%; port clocks 28.5 ps; own checks pass

@@ -10,9 +10,9 @@ over APB. The slice is one flat level, cpr_slice, with ten SRAM macros, full
 scan, memory BIST, a 256-bit tap bus with its valid passing from north to
 south, and its own power grid on M8 and M9.
 
-![Run full8's final layout by unit: SRAM field in the middle, lanes either side, tap bus in magenta](runs/full8_overview.png)
+![Run full9's final layout by unit: SRAM field in the middle, lanes either side, tap bus in magenta](runs/full9_overview.png)
 
-The picture shows run full8's final database, 249.9 x 156.1 um, drawn by
+The picture shows run full9's final database, 249.9 x 156.1 um, drawn by
 flow/layout_picture.tcl (PICTURE_OVERVIEW=1). The ten SRAM macros are dark
 grey, with the eight symbol SRAMs in two rows in the middle field and the two
 gain RAMs on the north edge. Forward filters are blue and smoothers orange,
@@ -21,71 +21,76 @@ sequencer, gain tables, registers and BIST are purple. The tap bus registers
 and their buffers are magenta, as are the tap_in_ pins on the north edge and
 the tap_out_ pins on the south edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design, flow and checks of commit 0357df6, signed off in
-run full8 (runs/full8.rst). Its run records and this page were added after it,
-in the commit tagged release-1.0. Run full8 built the whole flow from an empty
-build folder with `make signoff RECORD=0 SIGNOFF_JOBS=8 NUM_CORES=8`, every
-stage again from synthesis on. Its stages began at commit 435526d, whose stage
-inputs are the same, and its sign-off ran at commit 0357df6. The sign-off
-command gave SIGNOFF PASS with the outline goal met and every own check
-passed, and the release run (`signoff run signoff/cpr_slice.toml -D
-variant=base --release`) on the same database gave SIGNOFF PASS with 30 checks
-passed and nothing pending (22:56 to 23:29 on 2026-12-24), the lock check
-included. Run full8's results equal run full7's, and its netlist, DEF, SPEF
-and GDS are identical to run full7's but for their dates. Every limit and goal
-of the specification is met. What is still open is listed under Status.
+Release 1.1 is the design and flow of commit 6348035 with the benches,
+checks and documents of commit d111fbf, signed off in run full9
+(runs/full9.rst). Its run records and this page were added after it, in the
+commit tagged release-1.1. Commit 6348035 mends three defects in the
+crossings between pclk and clk of release 1.0 (tag release-1.0): the format
+of a group is now kept from its opening to the slicer, the clk side holds
+run low after its own reset until it has seen presetn high, and GROUP_ERRORS
+is read through a filter (specification, section 1.3). Run full9 built every
+stage again from synthesis with `make flow NUM_CORES=8` from an empty build
+folder, and `make signoff RECORD=1 SIGNOFF_JOBS=8` gave SIGNOFF PASS with the
+outline goal met and every own check passed. The release run (`signoff run
+signoff/cpr_slice.toml -D variant=base --release`) on the same database gave
+SIGNOFF PASS with 30 checks passed and nothing pending (14:37 to 15:13 on 2026-12-25), the lock check included. Every limit and goal of the specification is met. Neither
+release needed an ECO, so no ECO script or patch is kept for one. What is
+still open is listed under Status.
 
 ## Targets and Results
 
-The targets of the specification and the measured results of run full8 are
-listed in the following table. The flow is that of commit 98fc8a5 on the
-RTL of commit 6f1fa8a, and the sign-off command, benches and own checks are
-those of commit 0357df6.
+The targets of the specification and the measured results of run full9 are
+listed in the following table. The RTL and flow are those of commit 6348035,
+and the sign-off command, benches and own checks those of commit d111fbf.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off | setup +14.3 ps in func and mbist at SS; +252.7 ps at TT, +298.0 ps at FF; shift +4.69 ns (sign-off, extracted) | full8, 0357df6 |
-| Hold | met | +4.7 ps at SS, +5.6 ps at TT, +3.5 ps at FF in func, shift and mbist (sign-off) | full8, 0357df6 |
-| Port registers | within 30 ps of the mean arrival | clk 22.1 ps (SS), 11.1 ps (FF); pclk 10.7 ps, 5.2 ps (own check, final SPEF); sign-off port skew 28.5 ps at SS | full8, 0357df6 |
-| Clock pin slew at TT | at most 60 ps | 36.2 ps (sign-off) | full8, 0357df6 |
-| Slew, capacitance | at most 320 ps | 0 pins over (sign-off electrical check) | full8, 0357df6 |
-| Throughput | 4.0 symbols a cycle | 4.0 (sign-off bench, test=workload) | full8, 0357df6 |
-| Size | 104,000 cells planned, at most 1.5 times that | 112,139 cells synthesized, 108,120 logic cells judged, 129,162 placed (sign-off size check passes) | full8, 0357df6 |
-| Outline | about 1.6:1 at 53%; die area at most 38,993 um2 (frozen at RTL freeze) | 249.858 x 156.060 um die, 38,992.8 um2, 1.601:1; 52.8% at floorplan, 59.4% final (sign-off goal passes) | full8, 0357df6 |
-| SLVT share | at most 25% of cells | 11.63% (own check, final database) | full8, 0357df6 |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (sign-off wire lengths; own check) | full8, 0357df6 |
-| Routing | no overflow, DRC clean | global route 0 overflow; router 0 violations after 7 passes; sign-off routing: 0 shorts, 0 opens | full8, 0357df6 |
-| DRC, LVS | clean | DRC passes in the deck's 80 sampled windows; LVS 0 shorts and 0 opens (metal traced to pins; the kit has no LVS deck) | full8, 0357df6 |
-| Scan | 16 chains on clk, 1 on pclk | 622 to 623 flops on clk, 158 on pclk; shift simulation through all 17 chains on the final netlist; 35 of 35 synchronizer pairs with nothing between their stages (own checks) | full8, 0357df6 |
-| Peak-load power | recorded | 82.5 mW at TT (0.7 V, 25 C) on the full-rate 16QAM workload, the peak load, an estimate with the typical-only SRAM models (sign-off; specification, section 13.7) | full8, 0357df6 |
-| Static IR drop at peak load | 2.4% per rail | VDD 2.36% (16.5 mV), VSS 2.13% (sign-off) | full8, 0357df6 |
-| Static IR drop at 1.25 times peak, per rail | under 3% | VDD 2.777% (19.4 mV), VSS 2.493% (17.5 mV), worst at the smoother gain RAM, an estimate with the typical-only SRAM models (own check, flow/ir_map.tcl) | full8, 0357df6 |
-| Scan shift power | recorded | 13.60 mW at TT at 100 MHz, final SPEF (own check); the workload is 6.1 times larger | full8, 0357df6 |
-| Memory BIST on the netlist | passes | passes on the final netlist (clean and with a planted fault) (own check) | full8, 0357df6 |
-| Coverage | 90% of lines and branches | 100% lines, 99.9% branches (sign-off) | full8, 0357df6 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% in all, 95% in control with the extra bench, 90% without it (sign-off; release) | full8, 0357df6 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off | setup +13.3 ps in func and mbist at SS; +242.0 ps at TT, +277.2 ps at FF; shift +4.69 ns (sign-off, extracted) | full9, d111fbf |
+| Hold | met | +9.3 ps at SS, +8.3 ps at TT, +4.4 ps at FF in func, shift and mbist (sign-off) | full9, d111fbf |
+| Port registers | within 30 ps of the mean arrival | clk 28.5 ps (SS), 15.7 ps (FF); pclk 8.8 ps, 3.0 ps (own check, final SPEF); sign-off port skew 41.2 ps at SS, over a set that includes the scan outputs | full9, d111fbf |
+| Clock pin slew at TT | at most 60 ps | 34.0 ps (sign-off) | full9, d111fbf |
+| Slew, capacitance | at most 320 ps | 0 pins over (sign-off electrical check) | full9, d111fbf |
+| Throughput | 4.0 symbols a cycle | 4.0 (sign-off bench, test=workload) | full9, d111fbf |
+| Size | 104,000 cells planned, at most 1.5 times that | 113,908 cells synthesized, 109,895 logic cells judged, 130,203 placed (sign-off size check passes) | full9, d111fbf |
+| Outline | about 1.6:1 at 53%; die area at most 38,993 um2 (frozen at RTL freeze) | 249.858 x 156.060 um die, 38,992.8 um2, 1.601:1; 59.7% final (sign-off goal passes) | full9, d111fbf |
+| SLVT share | at most 25% of cells | 12.76% (own check, final database) | full9, d111fbf |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (sign-off wire lengths; own check) | full9, d111fbf |
+| Routing | no overflow, DRC clean | global route 0 overflow; router 0 violations after 5 passes; sign-off routing: 0 shorts, 0 opens | full9, d111fbf |
+| DRC, LVS | clean | DRC passes in the deck's 80 sampled windows; LVS 0 shorts and 0 opens (metal traced to pins; the kit has no LVS deck) | full9, d111fbf |
+| Scan | 16 chains on clk, 1 on pclk | 623 to 624 flops on clk, 190 on pclk; shift simulation through all 17 chains on the final netlist (own checks); 36 synchronizer pairs, each first stage followed on its chain by its second stage (scan stitch) | full9, d111fbf |
+| Peak-load power | recorded | 82.5 mW at TT (0.7 V, 25 C) on the full-rate 16QAM workload, the peak load, an estimate with the typical-only SRAM models (sign-off; specification, section 13.7) | full9, d111fbf |
+| Static IR drop at peak load | 2.4% per rail | VDD 2.35% (16.5 mV), VSS 2.13% (sign-off) | full9, d111fbf |
+| Static IR drop at 1.25 times peak, per rail | under 3% | VDD 2.765% (19.4 mV), VSS 2.487% (17.4 mV), worst at the smoother gain RAM, an estimate with the typical-only SRAM models (own check, flow/ir_map.tcl) | full9, d111fbf |
+| Scan shift power | recorded | 13.60 mW at TT at 100 MHz, final SPEF (own check); the workload is 6.1 times larger | full9, d111fbf |
+| Memory BIST on the netlist | passes | passes on the final netlist (clean and with a planted fault) (own check) | full9, d111fbf |
+| Coverage | 90% of lines and branches | 100% lines, 99.9% branches (sign-off) | full9, d111fbf |
+| Mutants | 85% of 30, 70% of 20 in control | 100% in all, 95% in control with the extra bench, 90% without it (sign-off; release) | full9, d111fbf |
+| Reset crossings | complete groups output after presetn, no group on a stale run, GROUP_ERRORS read as a held count | bench runs presetn_group_end and resets_together (in test=resets) pass, and fail on release 1.0's RTL; the GROUP_ERRORS proof passes, and fails without the filter (sign-off bench and faults; tests/crossing_checks) | full9, d111fbf |
 
 The IR figures at 1.25 times rest on the flow's resistance for M8 and M9,
 which the kit does not give. With M7's resistance for both, as the sign-off
 IR check takes it, a probe on run full7 gave 2.954% on VDD and 2.662% on VSS
-(runs/ir_map_full7.rst).
+(runs/ir_map_full7.rst); the probe was not repeated on run full9.
 
 ## Status
 
 The RTL was frozen at the RTL of commit c6c6bd3 (specification, section
-1.3). One change followed for run full5's setup miss, with its reason in
-that section: commit 6f1fa8a forms the Booth digits of e and r and the step
-m omega_p in forward stage 4. Later RTL changes need a reason from a report,
-a review finding or a failing test.
+1.3). Two changes followed, with their reasons in that section: commit
+6f1fa8a forms the Booth digits of e and r and the step m omega_p in forward
+stage 4, for run full5's setup miss, and commit 6348035 mends the three
+crossing defects of release 1.0 (runs/full9.rst). Later RTL changes need a
+reason from a report, a review finding or a failing test.
 
 Closed: the specification, interface and review table; the bit-exact
 reference model with its generated vectors; the RTL at four lanes; the
 testbench with twelve runs (the sign-off bench check's 16 items are these
 runs and its checks of the design, both clocks and reset), a planted fault
-for each review finding, and coverage and mutants in CI; a clock gate watch
-in an extra bench and a proof of the bank swap invariant
+for each review finding and for each crossing mend, and coverage and
+mutants in CI; tests of presetn at a group's end and of both resets at
+their minimums, and a proof of the GROUP_ERRORS read (tests/crossing_checks);
+a clock gate watch in an extra bench and a proof of the bank swap invariant
 (runs/mutants.rst); constraints for func, shift and mbist; synthesis with
 the ABC mapping to a delay target (runs/place4.rst); the frozen outline,
 now a goal of the limits; a floorplan whose macros stand clear of the rails;
@@ -96,25 +101,32 @@ synchronizer stages on one clock bin with nothing between them, leaf buffers
 moved to their registers and clock cells kept off the macro edges; the clock
 slew step and the repair of design rules and timing on global-route
 parasitics; routing without overflow or violation; GDS; the whole flow and
-sign-off from an empty build folder (run full8); the IR map at 1.25 times
-the peak load; the hand-off views with supply pins and an SDC for each mode
-(make views, run full8); the integration notes.
+sign-off from an empty build folder (runs full8 and full9); the IR map at
+1.25 times the peak load; the hand-off views with supply pins and an SDC for
+each mode (make views, run full9); the integration notes.
 
 Open items and weaknesses:
 
-- Hold repair added 12,996 buffers (10% of the cells), two thirds of them
-  on scan chain links between flops under different clock gates, because
-  the chains are stitched before the clock tree (runs/hold_full7.rst).
-  Ordering each chain by leaf net would remove most; not tried.
-- The ten hung macro clock pins arrive 9 to 60 ps (SS) and 29 to 65 ps (FF)
-  after a target 50 ps ahead of their own registers: the hang buffer and its
-  wire take 37 to 52 ps where the hook allows 20, and the lead is set at
-  SS (runs/hold_full7.rst). Hold repair covers their inputs.
-- Hold margin at FF is +3.5 ps, on a scan path. No ECO on the routed
+- Hold repair added 9,970 buffers in run full9 (9,189 at the clock tree,
+  781 at global route). In run full7, with 12,996, two thirds were on scan
+  chain links between flops under different clock gates, because the chains
+  are stitched before the clock tree (runs/hold_full7.rst); run full9's
+  were not sorted by cause. Ordering each chain by leaf net would remove
+  most; not tried.
+- In run full7 the ten hung macro clock pins arrived 9 to 60 ps (SS) and
+  29 to 65 ps (FF) after a target 50 ps ahead of their own registers: the
+  hang buffer and its wire take 37 to 52 ps where the hook allows 20, and
+  the lead is set at SS (runs/hold_full7.rst). Hold repair covers their
+  inputs. The flow is unchanged, and run full9 was not measured.
+- Hold margin at FF is +4.4 ps, on a scan path. No ECO on the routed
   database was run (make eco exists; none was needed).
-- Ten clock tree nets stay over 42 ps at SS on global routes (clock gates
-  and hang buffers, none driving a register); sign-off clock pin slew is
-  36.2 ps at TT.
+- Eight clock tree nets stay over 42 ps at SS on global routes in run
+  full9, seven of them macro hang buffers (one at 75.3 ps), none driving a
+  register; sign-off clock pin slew is 34.0 ps at TT.
+- The sign-off port skew at SS grew to 41.2 ps in run full9 (28.5 ps in run
+  full8), against its limit of 48.5 ps, at a register that drives a scan
+  output. The own port clock check of the specification's 30 ps reads
+  28.5 ps on clk at SS (22.1 ps in run full8), 1.5 ps inside it.
 - After the clock slew step's edits, repair_timing stopped with EST-0104
   (inconsistent parasitics state) unless a placement estimate and a
   global-route estimate ran first; flow/grt_post.tcl does so. The cause was
@@ -132,6 +144,14 @@ Open items and weaknesses:
   seen by the sign-off command; the bench covers the write rules
   (test=gain_rules). Other items not checked are listed in the integration
   notes, section 6.
+- The GROUP_ERRORS proof allows one change of the count in each pclk cycle.
+  Two changes within one pclk cycle, which only a group dropped within
+  10 ns of opening makes, may be read as a count that was never held. The
+  bits of STATUS and MBIST_MASK are not filtered, and a read while they
+  clear can show some cleared and others not (integration notes, 2.2).
+- The tests of presetn at a group's end and of both resets together run at
+  the end of test=resets, because the sign-off command allows at most
+  twelve bench runs. The bench ran them at four lanes only.
 - The abstract LEF covers M4 and M5 with obstructions that also cover the
   signal pins at the die edge; LEF allows this, but some routers report pin
   access errors on it. The Liberty models are written for func only, and
@@ -142,6 +162,9 @@ Open items and weaknesses:
 - OpenROAD writes two derate lines of 5_1_grt.sdc and one list of the
   global route database in an order that changes from run to run; the
   results are the same (runs/full8.rst).
+- In run full9, OpenROAD-flow-scripts ran its final report and GDS merge
+  again at the start of make signoff, after the checkout had been
+  fast-forwarded; the two results were not compared.
 
 ## Repository
 
@@ -152,7 +175,7 @@ Open items and weaknesses:
 | sim/ | simulation models of the two macros and of the kit cells in the wrappers |
 | model/ | bit-exact Python reference model, firmware gain computation, channel |
 | tb/ | self-checking testbench |
-| tests/ | generated vectors (tests/cases/), their generator, model check, fault patches, gate-level checks, the bank swap proof, broken inputs of the layout, view, IR map, hold cause and clock gate checks |
+| tests/ | generated vectors (tests/cases/), their generator, model check, fault patches, gate-level checks, the bank swap proof, the GROUP_ERRORS crossing proof, broken inputs of the layout, view, IR map, hold cause and clock gate checks |
 | constraints/ | SDC for the modes func, shift and mbist, by clock and interface |
 | flow/ | OpenROAD-flow-scripts configuration and the project's own hooks |
 | signoff/ | sign-off configuration, locked limits, open items |
@@ -165,7 +188,8 @@ The project needs these tools installed, and installs none of them itself:
 - `signoff` 1.6, the project's sign-off command;
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD and Yosys with read_slang;
 - Verilator 5 and Icarus Verilog 13;
-- SymbiYosys (sby) with ABC, for the bank swap proof of tests/mutant_checks;
+- SymbiYosys (sby) with ABC, for the bank swap proof of tests/mutant_checks,
+  and with Yices for the GROUP_ERRORS crossing proof of tests/crossing_checks;
 - Python 3.11 with NumPy.
 
 ## Sign-off
@@ -179,10 +203,9 @@ seen to fail; they are listed in the following table. With RECORD=1 the
 sign-off command also writes its main figures to runs/signoff.csv (its
 --record), which is then committed; later runs are held within 2% of it.
 SIGNOFF_JOBS sets the sign-off command's jobs (4 by default). On 8 threads,
-run full8's stages took 3 hours 9 minutes to GDS (global route 61 minutes,
-detailed routing 84 minutes at up to 41 GB), the sign-off command
-33 minutes (-j 8) and the own checks 21 minutes, the IR map
-included.
+run full9's stages took 3 hours to GDS (global route 62 minutes, detailed
+routing 75 minutes at up to 41 GB), the sign-off command 30 minutes (-j 8)
+and the own checks 21 minutes, the IR map included.
 
 | Check | Script | Bad input |
 |---|---|---|
@@ -204,8 +227,8 @@ as pg_pin groups. Each corner and each mode is written in a session of its
 own (flow/views.tcl, flow/views_sdc.tcl, flow/lib_pg_pins.py,
 flow/lef_supply_openings.py), and flow/check_views.py then holds them to the
 netlist, the outline, the constraints and each other (tests/view_checks
-lists its items). Run full8's views passed it (make views, 22:56 to 23:05 on
-2026-12-24, 778 signal pins, 198 straps of each rail on M9, 754 of 754
+lists its items). Run full9's views passed it (make views, 14:14 to 14:23 on
+2026-12-25, 778 signal pins, 198 straps of each rail on M9, 754 of 754
 tables faster at FF). The integration notes, section 5, say what the chip
 must connect.
 
@@ -220,8 +243,9 @@ CI runs `.ci/run`, which calls:
 
     make ci
 
-It checks the model, runs `signoff run signoff/cpr_slice.toml --only
-lock,design,bench,coverage,mutants` (coverage has run in CI since the RTL
-freeze), runs the flow through global placement with its own checks, runs
+It checks the model, proves the GROUP_ERRORS crossing with and without its
+read filter (tests/crossing_checks), runs `signoff run
+signoff/cpr_slice.toml --only lock,design,bench,coverage,mutants` (coverage
+has run in CI since the RTL freeze), runs the flow through global placement with its own checks, runs
 `signoff run --early` on that database and holds the placed design to the
 floorplan and scan targets.
