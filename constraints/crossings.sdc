@@ -7,10 +7,11 @@
 # Between clk and pclk
 # ------------------------------------------------------------------------------
 
-# Status bits and the Gray-coded error count reach pclk through two-flop
-# synchronizers. One core period bounds the skew between the count's bits,
-# which keeps it shorter than the pclk period that the count's read filter
-# relies on.
+# Status bits, the Gray-coded error count and its clear flag reach pclk
+# through two-flop synchronizers. One core period bounds the skew between the
+# count's bits and the flag, so that an increment is seen whole or not at all,
+# and a sample mixed by the clear is followed within one pclk period by the
+# flag, which masks it.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
 # The clocks are unrelated, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

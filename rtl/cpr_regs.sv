@@ -23,6 +23,7 @@ module cpr_regs (
   output logic        qam16_clk,
   input  logic        idle_clk,
   input  logic [15:0] errors_gray_clk,
+  input  logic        errors_clearing_clk,
   input  logic        mbist_done_clk,
   input  logic        mbist_fail_clk,
   input  logic [9:0]  mbist_mask_clk,
@@ -67,21 +68,21 @@ module cpr_regs (
   end
 
   // An increment changes one bit of the Gray count, but the clk reset clears
-  // every set bit at once, and the bits cross on their own synchronizers up
-  // to one core period apart. A count is therefore taken only when two
-  // successive pclk samples agree: the core period is shorter than a pclk
-  // period, so at most one sample falls while bits are in flight, and a
-  // mixed value never repeats. Otherwise the last count taken is kept.
+  // every set bit at once, and the bits reach their first stages up to one
+  // core period apart. The count is therefore read one pclk cycle after it
+  // is synchronized, and is read as 0 once errors_clearing has been seen.
+  // errors_clearing rises with the clear and stays high for at least 16 core
+  // cycles, so it is seen at the latest one pclk edge after a mixed sample.
+  logic        errors_clearing;
   logic [15:0] errors_gray_last;
-  logic [15:0] errors_gray_held;
   logic [15:0] errors_gray_taken;
 
-  assign errors_gray_taken = errors_gray == errors_gray_last ? errors_gray : errors_gray_held;
+  sync_2ff u_sync_errors_clearing (.clk(pclk), .rst(1'b0), .d(errors_clearing_clk), .q(errors_clearing));
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge pclk)
     errors_gray_last <= errors_gray;
-    errors_gray_held <= errors_gray_taken;
-  end
+
+  assign errors_gray_taken = errors_clearing ? 16'd0 : errors_gray_last;
 
   // Gray to binary
   always_comb begin

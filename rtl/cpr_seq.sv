@@ -32,7 +32,8 @@ module cpr_seq #(
   output logic [5:0]                 rts_gain_position,
   input  logic                       lanes_busy,
   output logic                       idle,
-  output logic [15:0]                errors_gray
+  output logic [15:0]                errors_gray,
+  output logic                       errors_clearing
 );
 
   typedef enum logic [1:0] {
@@ -321,6 +322,23 @@ module cpr_seq #(
     end else if (drop || stray) begin
       errors      <= errors_next;
       errors_gray <= errors_next ^ (errors_next >> 1);
+    end
+  end
+
+  // The clear changes many bits of the Gray count at once, so pclk must not
+  // take the count while it crosses. errors_clearing marks the clear and
+  // stays high for 15 cycles after the reset, because a reset of one cycle
+  // is shorter than a pclk period.
+  logic [3:0] clear_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_tail      <= 4'd15;
+      errors_clearing <= 1'b1;
+    end else begin
+      if (clear_tail != 4'd0)
+        clear_tail <= clear_tail - 4'd1;
+      errors_clearing <= clear_tail != 4'd0;
     end
   end
 

@@ -95,6 +95,7 @@ module cpr_slice #(
   logic        qam16;
   logic        idle;
   logic [15:0] errors_gray;
+  logic        errors_clearing;
   logic        mbist_done;
   logic        mbist_fail;
   logic [9:0]  mbist_mask;
@@ -104,32 +105,33 @@ module cpr_slice #(
   logic [63:0] gain_wdata;
 
   cpr_regs u_regs (
-    .pclk            (pclk),
-    .prst            (prst),
-    .presetn         (presetn),
-    .clk             (clk),
-    .rst             (rst),
-    .test_mode       (test_mode),
-    .paddr           (apb_paddr),
-    .psel            (apb_psel),
-    .penable         (apb_penable),
-    .pwrite          (apb_pwrite),
-    .pwdata          (apb_pwdata),
-    .prdata          (apb_prdata),
-    .pready          (apb_pready),
-    .pslverr         (apb_pslverr),
-    .mbist_en        (test_mbist_en),
-    .run_clk         (run),
-    .qam16_clk       (qam16),
-    .idle_clk        (idle),
-    .errors_gray_clk (errors_gray),
-    .mbist_done_clk  (mbist_done),
-    .mbist_fail_clk  (mbist_fail),
-    .mbist_mask_clk  (mbist_mask),
-    .gain_fwd_we     (gain_fwd_we),
-    .gain_rts_we     (gain_rts_we),
-    .gain_waddr      (gain_waddr),
-    .gain_wdata      (gain_wdata)
+    .pclk                (pclk),
+    .prst                (prst),
+    .presetn             (presetn),
+    .clk                 (clk),
+    .rst                 (rst),
+    .test_mode           (test_mode),
+    .paddr               (apb_paddr),
+    .psel                (apb_psel),
+    .penable             (apb_penable),
+    .pwrite              (apb_pwrite),
+    .pwdata              (apb_pwdata),
+    .prdata              (apb_prdata),
+    .pready              (apb_pready),
+    .pslverr             (apb_pslverr),
+    .mbist_en            (test_mbist_en),
+    .run_clk             (run),
+    .qam16_clk           (qam16),
+    .idle_clk            (idle),
+    .errors_gray_clk     (errors_gray),
+    .errors_clearing_clk (errors_clearing),
+    .mbist_done_clk      (mbist_done),
+    .mbist_fail_clk      (mbist_fail),
+    .mbist_mask_clk      (mbist_mask),
+    .gain_fwd_we         (gain_fwd_we),
+    .gain_rts_we         (gain_rts_we),
+    .gain_waddr          (gain_waddr),
+    .gain_wdata          (gain_wdata)
   );
 
   // --------------------------------------------------------------------------
@@ -223,7 +225,8 @@ module cpr_slice #(
     .rts_gain_position (rts_gain_position),
     .lanes_busy        (lanes_busy),
     .idle              (idle),
-    .errors_gray       (errors_gray)
+    .errors_gray       (errors_gray),
+    .errors_clearing   (errors_clearing)
   );
 
   // --------------------------------------------------------------------------

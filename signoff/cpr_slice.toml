@@ -90,8 +90,8 @@ reason = "zero bits of the identification value in the upper half of the read da
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mbist.done", "u_mbist.fail", "u_mbist.mask", "u_regs.qam16", "u_regs.run",
-          "u_seq.errors[15]", "u_seq.errors_gray", "u_seq.idle"]
-reason = "status bits to pclk and control bits to clk, each through a two-flop synchronizer; the error count in Gray code, taken only when two successive pclk samples agree; the BIST mask settled before done rises"
+          "u_seq.errors[15]", "u_seq.errors_clearing", "u_seq.errors_gray", "u_seq.idle"]
+reason = "status bits to pclk and control bits to clk, each through a two-flop synchronizer; the error count in Gray code, read one pclk cycle after it is synchronized and read as 0 while the synchronized clear flag is high; the BIST mask settled before done rises"
 
 # presetn also reaches clk as a level, so that the clk side can hold run low
 # after its own reset until presetn's reset has cleared CTRL
