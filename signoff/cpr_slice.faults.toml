@@ -73,9 +73,14 @@ fails = "bench"
 patch = "tests/faults/c2_run_before_presetn_clears.patch"
 fails = "bench"
 
-# C3: GROUP_ERRORS decoded without the read filter
+# C3: GROUP_ERRORS decoded without the clear mask
 [[fault]]
 name    = "group_errors_unfiltered"
 patch   = "tests/faults/c3_group_errors_unfiltered.patch"
 command = "bash tests/crossing_checks/run.sh --design"
-says    = "filter.log does not say"
+says    = "design.log does not say"
+
+# C4: GROUP_ERRORS taken only when two pclk samples agree
+[[fault]]
+patch = "tests/faults/c4_group_errors_agreeing_samples.patch"
+fails = "bench"

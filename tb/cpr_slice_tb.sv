@@ -1130,6 +1130,9 @@ module cpr_slice_tb;
     sweep_resets_together();
     start_lanes(1'b1);
     final_register_checks(0, 1'b1);
+
+    // Drops at every rate
+    group_errors_rate(0);
   endtask
 
   // ==========================================================================
@@ -1359,6 +1362,130 @@ module cpr_slice_tb;
       sweep_resets_together();
     start_lanes(1'b1);
     final_register_checks(0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // GROUP_ERRORS at high error rates
+  // ==========================================================================
+
+  localparam int RATE_STREAM_CYCLES = 3000;
+  localparam int READ_AGE_PCLK      = 4;
+
+  // A start reaches the sequencer through the boundary register, so the count
+  // can change one clk edge after the edge that samples the start at the pins,
+  // and never sooner. The specification does not name that edge, so the
+  // count it replaces is still accepted for two more clk cycles.
+  localparam int COUNT_MARGIN = 2;
+
+  real count_step_ns [$];
+  int  rate_base        = 0;
+  int  rate_oldest      = 0;
+  int  rate_newest      = 0;
+  int  rate_reads       = 0;
+  int  rate_wrong       = 0;
+  bit  rate_group_open  = 1'b0;
+  bit  rate_stream_done = 1'b0;
+
+  // count_step_ns holds the clk edge that sampled each counted start
+  task automatic send_start_stream(input int spacing);
+    bit start;
+    for (int n = 0; n < RATE_STREAM_CYCLES; n++) begin
+      start = n % spacing == 0;
+      @(negedge clk);
+      drive_raw({6'b0, start, 1'b1, stim_a[n % stim_count[0]][63:0]});
+      @(posedge clk);
+      if (start && rate_group_open)
+        count_step_ns.push_back($realtime);
+      if (start)
+        rate_group_open = 1'b1;
+    end
+    send_idle();
+  endtask
+
+  // Any count from the oldest held at the window's start to the newest held at its end
+  task automatic check_rate_read(input int spacing, input logic [31:0] data, input real decided_ns);
+    real window_ns;
+    int  oldest;
+    int  offset;
+    window_ns = decided_ns - READ_AGE_PCLK * pclk_period_ns;
+    while (rate_oldest < count_step_ns.size() &&
+           count_step_ns[rate_oldest] + (1 + COUNT_MARGIN) * clk_period_ns < window_ns)
+      rate_oldest++;
+    while (rate_newest < count_step_ns.size() && count_step_ns[rate_newest] + clk_period_ns <= decided_ns)
+      rate_newest++;
+
+    oldest = (rate_base + rate_oldest) % 65536;
+    offset = (int'(data[15:0]) - oldest + 65536) % 65536;
+    rate_reads++;
+    if (data[31:16] !== 16'h0 || offset > rate_newest - rate_oldest) begin
+      rate_wrong++;
+      fail($sformatf("spacing %0d: GROUP_ERRORS read %0d, decided at %0.3f ns, the counter held %0d to %0d from %0.3f ns",
+                     spacing, data, decided_ns, oldest, (rate_base + rate_newest) % 65536, window_ns));
+    end
+  endtask
+
+  // Back to back until a read is decided four pclk periods after the last count
+  task automatic read_during_stream(input int spacing);
+    logic [31:0] data;
+    bit          settled;
+    settled = 1'b0;
+    while (!settled) begin
+      apb_read(ADDR_GROUP_ERRORS, data, 1'b0);
+      check_rate_read(spacing, data, pclk_rise_ns - pclk_period_ns);
+      settled = rate_stream_done && rate_oldest == count_step_ns.size();
+    end
+    if (data[15:0] !== 16'((rate_base + count_step_ns.size()) % 65536))
+      fail($sformatf("spacing %0d: GROUP_ERRORS settled at %0d, expected %0d",
+                     spacing, data[15:0], (rate_base + count_step_ns.size()) % 65536));
+  endtask
+
+  // Streams with a start every k-th symbol, so every start after the first drops a group of k symbols
+  task automatic group_errors_rate(input int errors_before);
+    int spacings [8] = '{16, 12, 10, 8, 6, 4, 2, 1};
+    int first_count;
+    int last_count;
+
+    measure_periods();
+    count_step_ns.delete();
+    rate_base       = errors_before;
+    rate_oldest     = 0;
+    rate_newest     = 0;
+    rate_group_open = 1'b0;
+    set_check(0, 0);
+    start_lanes(1'b0);
+
+    foreach (spacings[s]) begin
+      first_count      = rate_base + count_step_ns.size();
+      rate_reads       = 0;
+      rate_wrong       = 0;
+      rate_stream_done = 1'b0;
+      fork
+        begin
+          send_start_stream(spacings[s]);
+          rate_stream_done = 1'b1;
+        end
+        read_during_stream(spacings[s]);
+      join
+      last_count = rate_base + count_step_ns.size();
+      $display("spacing %0d: GROUP_ERRORS rose from %0d to %0d, %0d of %0d reads outside the window",
+               spacings[s], first_count, last_count, rate_wrong, rate_reads);
+      if (last_count - first_count < RATE_STREAM_CYCLES / spacings[s] - 1 || rate_reads < 100)
+        fail($sformatf("spacing %0d: %0d counts and %0d reads are too few to judge",
+                       spacings[s], last_count - first_count, rate_reads));
+    end
+
+    // Clearing run drops the open group
+    stop_lanes(1'b0);
+    apb_expect(ADDR_GROUP_ERRORS, (rate_base + count_step_ns.size() + 1) % 65536, 32'hffff);
+  endtask
+
+  task automatic run_group_errors_rate();
+    load_case(0, "resets_a");
+    if (error_count > 0)
+      return;
+    power_up();
+    load_gains(0, 1'b0);
+    group_errors_rate(0);
   endtask
 
   // ==========================================================================
@@ -1620,6 +1747,8 @@ module cpr_slice_tb;
       run_resets();
     else if (test_name == "presetn_group_end" || test_name == "resets_together")
       run_reset_crossings(test_name);
+    else if (test_name == "group_errors_rate")
+      run_group_errors_rate();
     else if (test_name == "gain_rules")
       run_gain_rules();
     else if (test_name == "mbist")

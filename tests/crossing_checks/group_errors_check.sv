@@ -3,7 +3,10 @@
 // GROUP_ERRORS crossing of cpr_regs for proof
 // ============================================================================
 
-module group_errors_check (
+module group_errors_check #(
+  parameter int RECENT_CYCLES = 4,
+  parameter bit CLEARS        = 1'b1
+) (
   input logic        clock,
   input logic        prst,
   input logic        presetn,
@@ -14,11 +17,14 @@ module group_errors_check (
   input logic        penable,
   input logic        pwrite,
   input logic [31:0] pwdata,
-  input logic        change,
-  input logic        clear,
-  input logic        clear_after_increment,
+  input logic        interval_long,
+  input logic        reset_early,
+  input logic [3:0]  reset_early_age,
+  input logic        reset_final,
+  input logic [15:0] count_before,
+  input logic        increment_final,
   input logic [15:0] take_new,
-  input logic [15:0] take_passed
+  input logic        take_new_flag
 );
 
   localparam logic [11:0] ADDR_GROUP_ERRORS = 12'h00C;
@@ -27,9 +33,9 @@ module group_errors_check (
   // Start-up
   // --------------------------------------------------------------------------
 
-  // The synchronizers and the filter have no reset, so they hold any value at
-  // the start. Changes wait one cycle and reads are judged from the fourth
-  // cycle on, once two clean samples have passed both stages.
+  // The synchronizers have no reset and hold any value at the start. The
+  // count stands still for the first three cycles, as it does under the
+  // power-up reset, and reads are judged from the fourth cycle on.
   logic [1:0] steps = 2'd0;
 
   always_ff @(posedge clock) begin
@@ -38,81 +44,112 @@ module group_errors_check (
   end
 
   // --------------------------------------------------------------------------
+  // Clk reset and clear flag
+  // --------------------------------------------------------------------------
+
+  // Each formal cycle is one pclk period, which holds 10 or 11 core edges
+  // (10 ns over 0.970 ns). since counts the core edges after the latest one
+  // at which rst was high, up to 16, and the flag is high while since is 15
+  // or less, as in cpr_seq. reset_early marks rst high at an edge before the
+  // last one, reset_early_age edges before the next-to-last edge, and
+  // reset_final marks rst high at the last edge.
+  logic [4:0] since;
+  logic [4:0] core_edges;
+  logic [5:0] since_carried;
+  logic [4:0] since_before;
+  logic [4:0] since_now;
+  logic       flag_before;
+  logic       flag_now;
+
+  assign core_edges    = interval_long ? 5'd11 : 5'd10;
+  assign since_carried = {1'b0, since} + {1'b0, core_edges} - 6'd1;
+  assign since_before  = reset_early ? {1'b0, reset_early_age} : since_carried > 6'd16 ? 5'd16 : since_carried[4:0];
+  assign since_now     = reset_final ? 5'd0 : since_before == 5'd16 ? 5'd16 : since_before + 5'd1;
+  assign flag_before   = since_before <= 5'd15;
+  assign flag_now      = since_now <= 5'd15;
+
+  // CLEARS = 0 holds the clk reset idle
+  always_comb begin
+    assume (reset_early_age <= core_edges - 5'd2);
+    if (!CLEARS)
+      assume (!reset_early && !reset_final);
+  end
+
+  always_ff @(posedge clock)
+    since <= since_now;
+
+  // --------------------------------------------------------------------------
   // Error count on the clk side
   // --------------------------------------------------------------------------
 
-  // The count changes at most once per pclk cycle, by an increment or by the
-  // clk reset's clear. A clear can follow an increment within the same pclk
-  // cycle, and the incremented count is then kept as passed.
+  // Only the last two core edges before a pclk edge matter to its sample.
+  // Before the last edge the count rises by at most one per core edge, from
+  // the count at the last pclk edge or from 0 after a clear. At the last edge
+  // it clears, increments or holds.
   logic [15:0] count;
-  logic [15:0] count_before;
-  logic [15:0] passed;
-  logic        in_flight = 1'b0;
-  logic [2:0]  quiet = 3'd0;
+  logic [15:0] count_rise;
+  logic [15:0] count_now;
+
+  assign count_rise = count_before - count;
+  assign count_now  = reset_final ? 16'd0 : increment_final ? count_before + 16'd1 : count_before;
 
   always_comb begin
-    if (steps == 2'd0)
-      assume (!change);
+    if (reset_early)
+      assume (count_before <= {12'd0, reset_early_age});
+    else
+      assume (count_rise <= {11'd0, core_edges} - 16'd1);
+    if (steps != 2'd3)
+      assume (!reset_early && !reset_final && !increment_final && count_before == count);
   end
 
-  always_ff @(posedge clock) begin
-    in_flight <= change;
-    if (change) begin
-      count        <= clear ? 16'd0 : count + 16'd1;
-      count_before <= count;
-      passed       <= clear && clear_after_increment ? count + 16'd1 : count;
-    end
-  end
+  always_ff @(posedge clock)
+    count <= count_now;
 
-  // pclk cycles since the latest change, up to 4
-  always_ff @(posedge clock) begin
-    if (change)
-      quiet <= 3'd0;
-    else if (quiet != 3'd4)
-      quiet <= quiet + 3'd1;
-  end
-
-  // watched is any constant. A read of watched is allowed only once the count
-  // has held it, so the proof covers every value that a read can return.
+  // watched is any constant, so the proof covers every value that a read can
+  // return. held_now says that the counter held it in this pclk period, from
+  // the count left at the last pclk edge, or from the clear, up to the count
+  // at each of the last two core edges.
   logic [15:0] watched;
-  logic        watched_now;
-  logic        watched_seen = 1'b0;
+  logic [15:0] watched_rise;
+  logic        held_now;
+  logic        held_seen = 1'b0;
+  logic [2:0]  held_age  = 3'd7;
 
-  assign watched_now = count == watched || (in_flight && passed == watched);
+  assign watched_rise = watched - count;
+
+  always_comb begin
+    if (reset_early)
+      held_now = watched == count || watched <= count_before || watched == count_now;
+    else
+      held_now = watched_rise <= count_rise || watched == count_now;
+  end
 
   always_ff @(posedge clock) begin
     watched <= watched;
-    if (watched_now)
-      watched_seen <= 1'b1;
+    if (held_now) begin
+      held_seen <= 1'b1;
+      held_age  <= 3'd0;
+    end else if (held_age != 3'd7) begin
+      held_age <= held_age + 3'd1;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Bits in flight
   // --------------------------------------------------------------------------
 
-  // The constraints bound the skew between the bits to one core period
-  // (0.970 ns), far less than the 10 ns pclk period. Only the first pclk edge
-  // after a change can see it partly, and there each first stage takes its
-  // bit of the old, the new or the passed count.
-  logic [15:0] gray_new;
-  logic [15:0] gray_old;
-  logic [15:0] gray_passed;
+  // The constraints bound every path from clk to pclk, flag included, to one
+  // core period. Each first stage therefore takes its bit from the last core
+  // edge or the one before, chosen bit by bit.
+  logic [15:0] gray_before;
+  logic [15:0] gray_now;
   logic [15:0] gray_sampled;
+  logic        flag_sampled;
 
-  assign gray_new    = count ^ (count >> 1);
-  assign gray_old    = count_before ^ (count_before >> 1);
-  assign gray_passed = passed ^ (passed >> 1);
-
-  always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      if (!in_flight || take_new[index])
-        gray_sampled[index] = gray_new[index];
-      else if (take_passed[index])
-        gray_sampled[index] = gray_passed[index];
-      else
-        gray_sampled[index] = gray_old[index];
-    end
-  end
+  assign gray_before  = count_before ^ (count_before >> 1);
+  assign gray_now     = count_now ^ (count_now >> 1);
+  assign gray_sampled = (gray_now & take_new) | (gray_before & ~take_new);
+  assign flag_sampled = take_new_flag ? flag_now : flag_before;
 
   // --------------------------------------------------------------------------
   // Design
@@ -120,8 +157,8 @@ module group_errors_check (
 
   // pclk and clk share the formal clock. The clk side of cpr_regs drives only
   // run_clk and qam16_clk, which nothing on the pclk side reads, so the proof
-  // does not depend on how the two clocks relate. The count above stands in
-  // for the clk side.
+  // does not depend on how the two clocks relate. The model above stands in
+  // for cpr_seq.
   logic [31:0] prdata;
   logic        pready;
   logic        pslverr;
@@ -133,32 +170,33 @@ module group_errors_check (
   logic [63:0] gain_wdata;
 
   cpr_regs u_regs (
-    .pclk            (clock),
-    .prst            (prst),
-    .presetn         (presetn),
-    .clk             (clock),
-    .rst             (rst),
-    .test_mode       (test_mode),
-    .paddr           (paddr),
-    .psel            (psel),
-    .penable         (penable),
-    .pwrite          (pwrite),
-    .pwdata          (pwdata),
-    .prdata          (prdata),
-    .pready          (pready),
-    .pslverr         (pslverr),
-    .mbist_en        (1'b0),
-    .run_clk         (run_clk),
-    .qam16_clk       (qam16_clk),
-    .idle_clk        (1'b1),
-    .errors_gray_clk (gray_sampled),
-    .mbist_done_clk  (1'b0),
-    .mbist_fail_clk  (1'b0),
-    .mbist_mask_clk  (10'd0),
-    .gain_fwd_we     (gain_fwd_we),
-    .gain_rts_we     (gain_rts_we),
-    .gain_waddr      (gain_waddr),
-    .gain_wdata      (gain_wdata)
+    .pclk                (clock),
+    .prst                (prst),
+    .presetn             (presetn),
+    .clk                 (clock),
+    .rst                 (rst),
+    .test_mode           (test_mode),
+    .paddr               (paddr),
+    .psel                (psel),
+    .penable             (penable),
+    .pwrite              (pwrite),
+    .pwdata              (pwdata),
+    .prdata              (prdata),
+    .pready              (pready),
+    .pslverr             (pslverr),
+    .mbist_en            (1'b0),
+    .run_clk             (run_clk),
+    .qam16_clk           (qam16_clk),
+    .idle_clk            (1'b1),
+    .errors_gray_clk     (gray_sampled),
+    .errors_clearing_clk (flag_sampled),
+    .mbist_done_clk      (1'b0),
+    .mbist_fail_clk      (1'b0),
+    .mbist_mask_clk      (10'd0),
+    .gain_fwd_we         (gain_fwd_we),
+    .gain_rts_we         (gain_rts_we),
+    .gain_waddr          (gain_waddr),
+    .gain_wdata          (gain_wdata)
   );
 
   // --------------------------------------------------------------------------
@@ -189,43 +227,21 @@ module group_errors_check (
   // Properties
   // --------------------------------------------------------------------------
 
-  // prdata is decided one cycle before the access completes, so it is judged
-  // by the count of that cycle.
-  logic        judged = 1'b0;
-  logic        read_seen;
-  logic        read_settled;
-  logic [15:0] read_count;
+  // prdata is decided at the edge before the access completes, so a read is
+  // judged by the counts up to that edge. held_age is then the number of pclk
+  // periods between the last one in which the counter held watched and the
+  // period that the deciding edge ends.
+  logic judged = 1'b0;
 
-  always_ff @(posedge clock) begin
-    judged       <= steps == 2'd3;
-    read_seen    <= watched_seen || watched_now;
-    read_settled <= quiet == 3'd4;
-    read_count   <= count;
-  end
+  always_ff @(posedge clock)
+    judged <= steps == 2'd3;
 
-  // A read returns a count that the counter held, and the current count once
-  // it has stood for four pclk cycles.
   always_comb begin
     if (judged && psel && penable && pready && !pwrite && paddr == ADDR_GROUP_ERRORS) begin
       read_upper_zero: assert (prdata[31:16] == 16'd0);
-      read_held:       assert (prdata[15:0] != watched || read_seen);
-      if (read_settled)
-        read_current: assert (prdata[15:0] == read_count);
+      read_held:       assert (prdata[15:0] != watched || held_seen);
+      read_recent:     assert (prdata[15:0] != watched || !held_seen || held_age < RECENT_CYCLES);
     end
-  end
-
-  // The kept count is one that the counter held. Without this, induction
-  // would have to follow samples that never agree back to the start.
-  logic [15:0] kept;
-
-  always_comb begin
-    for (int index = 0; index < 16; index++)
-      kept[index] = ^(u_regs.errors_gray_held >> index);
-  end
-
-  always_comb begin
-    if (judged)
-      kept_held: assert (kept != watched || watched_seen);
   end
 
 endmodule
