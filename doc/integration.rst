@@ -182,18 +182,24 @@ They are listed in the following table.
    STATUS.idle, mbist_done, mbist_fail           clk to pclk  3     2
    MBIST_MASK                                    clk to pclk  10    2
    GROUP_ERRORS (Gray code)                      clk to pclk  16    2
+   GROUP_ERRORS clear flag                       clk to pclk  1     2
    ============================================  ===========  ====  =====
 
-An increment changes one bit of the Gray count, but the clk reset clears every
-set bit at once. The pclk side therefore takes a count only when two
-successive pclk samples agree, and keeps the last count taken otherwise. This
-relies on the bits arriving within one pclk period of each other, which the
-constraints bound to one core period. A read then returns a count that the
-counter held, and the current count once it has stood for four pclk cycles.
-The project's proof of the crossing allows one change in each pclk cycle. Two
-changes within one pclk cycle, which only a group dropped within 10 ns of
-opening can make, are outside it.
-The bits of STATUS and MBIST_MASK are flags of their own and are not filtered.
+An increment changes one bit of the Gray count, and the constraints bound
+every bit to one core period, so a pclk sample takes the count from before
+an increment or after it, even when the count changes in consecutive clk
+cycles. The clear by the clk reset changes every set bit at once, and a
+sample taken while it crosses can mix the two counts. The clk side therefore
+raises a flag with the clear and holds it for at least 16 core cycles, and
+the flag crosses on a synchronizer of its own. The pclk side reads the count
+one pclk cycle after it is synchronized and reads 0 while the synchronized
+flag is high. A mixed sample falls within one core period of the clear, so
+the flag has reached the next pclk edge, and that edge masks the sample.
+A read therefore returns a count that the counter held, within the bound of
+the interface specification (4.1). The project's crossing proof covers
+this for a count that changes in consecutive clk cycles and for any pattern
+of the clk reset, at 10 or 11 core cycles in each pclk period.
+The bits of STATUS and MBIST_MASK are flags of their own and are not masked.
 A read while test_mbist_en falls or rst_n acts can return some of them cleared
 and others not, so the procedure of 3.2 reads them while test_mbist_en is
 high.
@@ -446,9 +452,10 @@ wherever these notes or the specification give them.
                              A change during a gain write was neither timed nor simulated, and
                              is excluded only by the procedure of 3.2.
    Synchronizers             The sign-off crossing check judges their structure only. The read
-                             filter of GROUP_ERRORS is proved by the project's crossing check
-                             for at most one change of the count in each pclk cycle (2.2).
-                             The stability of the other status bits rests on the testbench.
+                             of GROUP_ERRORS is proved by the project's crossing check on a
+                             model of the clk side, which does not see a change of the count
+                             or flag logic in cpr_seq (2.2). The stability of the other status
+                             bits rests on the testbench.
    Clock insertion at TT     Measured by the sign-off clock check only (2.1).
    Power at SS and FF        Not measured. Power is read at TT, without glitch power, because
                              the activity comes from a simulation without cell delays.

@@ -144,10 +144,13 @@ error. One holding register serves both tables, so a HI write commits the last
 accepted LO write of either table. CTRL and the holding register are reset to
 zero. The status fields follow the clk domain through two-flop synchronizers
 that have no reset, so the first read after presetn returns current status.
-GROUP_ERRORS returns a count only after two successive pclk samples of it
-agree, and the last such count otherwise, so a read returns a count that the
-counter held. A new count is readable one pclk cycle after the other status
-fields would show it.
+GROUP_ERRORS is read one pclk cycle after it is synchronized, so a new count
+is readable one pclk cycle after the other status fields would show it. A read
+returns a count that the counter held within the four pclk periods before the
+rising edge of pclk that decides the read (the end of its setup phase, or P3
+of 4.2), however fast the count changes. From the clear by the clk reset until 15 clk cycles after the
+internal reset releases, GROUP_ERRORS reads as 0, with the synchronizers'
+delay at either end.
 
 4.2 Access after reset
 ----------------------

@@ -91,6 +91,14 @@ has seen presetn high (9), and GROUP_ERRORS is read through a filter
 that fails on the earlier RTL, and the third has a proof of its own. The
 change and its runs are recorded in run full9.
 
+A third change followed on the same day. While groups were dropped once a
+pclk cycle or faster, the read filter of GROUP_ERRORS never saw two equal
+samples and kept returning the count from before the errors began. The count
+is now read one pclk cycle after it is synchronized and read as 0 while a
+flag of the clk reset's clear crosses (interface specification, 4.1). The
+bench has a run that fails on the earlier RTL, and the crossing proof covers
+the new read. The change and its runs are recorded in run full10.
+
 2 Clocks and Modes
 ==================
 

@@ -77,19 +77,22 @@ IR check takes it, a probe on run full7 gave 2.954% on VDD and 2.662% on VSS
 ## Status
 
 The RTL was frozen at the RTL of commit c6c6bd3 (specification, section
-1.3). Two changes followed, with their reasons in that section: commit
+1.3). Three changes followed, with their reasons in that section: commit
 6f1fa8a forms the Booth digits of e and r and the step m omega_p in forward
-stage 4, for run full5's setup miss, and commit 6348035 mends the three
-crossing defects of release 1.0 (runs/full9.rst). Later RTL changes need a
-reason from a report, a review finding or a failing test.
+stage 4, for run full5's setup miss, commit 6348035 mends the three
+crossing defects of release 1.0 (runs/full9.rst), and commit d6c4915 makes
+GROUP_ERRORS follow the count at any rate of dropped groups
+(runs/full10.rst). Later RTL changes need a reason from a report, a review
+finding or a failing test.
 
 Closed: the specification, interface and review table; the bit-exact
 reference model with its generated vectors; the RTL at four lanes; the
 testbench with twelve runs (the sign-off bench check's 16 items are these
 runs and its checks of the design, both clocks and reset), a planted fault
 for each review finding and for each crossing mend, and coverage and
-mutants in CI; tests of presetn at a group's end and of both resets at
-their minimums, and a proof of the GROUP_ERRORS read (tests/crossing_checks);
+mutants in CI; tests of presetn at a group's end, of both resets at their
+minimums and of GROUP_ERRORS at every rate of dropped groups, and a proof of
+the GROUP_ERRORS read (tests/crossing_checks);
 a clock gate watch in an extra bench and a proof of the bank swap invariant
 (runs/mutants.rst); constraints for func, shift and mbist; synthesis with
 the ABC mapping to a delay target (runs/place4.rst); the frozen outline,
@@ -144,14 +147,20 @@ Open items and weaknesses:
   seen by the sign-off command; the bench covers the write rules
   (test=gain_rules). Other items not checked are listed in the integration
   notes, section 6.
-- The GROUP_ERRORS proof allows one change of the count in each pclk cycle.
-  Two changes within one pclk cycle, which only a group dropped within
-  10 ns of opening makes, may be read as a count that was never held. The
-  bits of STATUS and MBIST_MASK are not filtered, and a read while they
-  clear can show some cleared and others not (integration notes, 2.2).
-- The tests of presetn at a group's end and of both resets together run at
-  the end of test=resets, because the sign-off command allows at most
-  twelve bench runs. The bench ran them at four lanes only.
+- The GROUP_ERRORS proof models the clk side (the count, rst and the clear
+  flag of cpr_seq) at 10 or 11 core edges in each pclk period, so a change
+  of that logic in cpr_seq is not seen by it; the bench's test of the read
+  runs on the whole RTL. The bits of STATUS and MBIST_MASK are not masked,
+  and a read while they clear can show some cleared and others not
+  (integration notes, 2.2).
+- The bench test of GROUP_ERRORS takes the edge at which the count changes
+  with a margin of two clk cycles, because the specification does not name
+  that edge.
+- The tests of presetn at a group's end, of both resets together and of
+  GROUP_ERRORS at every error rate run at the end of test=resets, because
+  the sign-off command allows at most twelve bench runs. The committed
+  bench runs at four lanes; the GROUP_ERRORS test also passed at three and
+  five lanes in copies of the bench and RTL with LANES changed.
 - The abstract LEF covers M4 and M5 with obstructions that also cover the
   signal pins at the die edge; LEF allows this, but some routers report pin
   access errors on it. The Liberty models are written for func only, and
@@ -243,8 +252,8 @@ CI runs `.ci/run`, which calls:
 
     make ci
 
-It checks the model, proves the GROUP_ERRORS crossing with and without its
-read filter (tests/crossing_checks), runs `signoff run
+It checks the model, proves the GROUP_ERRORS crossing and sees the proof fail
+on its four bad inputs (tests/crossing_checks), runs `signoff run
 signoff/cpr_slice.toml --only lock,design,bench,coverage,mutants` (coverage
 has run in CI since the RTL freeze), runs the flow through global placement with its own checks, runs
 `signoff run --early` on that database and holds the placed design to the
