@@ -45,12 +45,16 @@ cpr_grt_slack "after design repair"
 # step therefore runs here on global-route parasitics with a limit of 42 ps
 # at SS (57 ps at the worst ratio seen; 36 register nets of run full6's tree
 # were over it); each pass legalizes the changed buffers and routes their
-# nets again before the next reading.
+# nets again before the next reading. A split loads the driver above it,
+# and a clock gate is sized one step a pass, so the passes are eight: with
+# four, the first attempt of run full10 left two ICGx1 gates that late
+# splits had loaded at 175.8 and 136.2 ps, and timing repair then ended at
+# -58.0 ps of setup and stalled at -24.3 ps of hold behind one of them.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set grt_clock_slew_limit_ps 42
 set grt_clock_roots [list [[ord::get_db_block] findBTerm clk] [[ord::get_db_block] findBTerm pclk]]
 set grt_clock_roots [lmap bterm $grt_clock_roots {$bterm getNet}]
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   global_route -start_incremental
   set changed [clock_tree::slew_pass $grt_clock_roots $grt_clock_slew_limit_ps grt_post $pass]
   detailed_placement
