@@ -88,6 +88,18 @@ eco: route
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 	$(ORFS_ECO) do-finish do-gds
 
+# The same ECO by Vt swaps alone, which leaves every cell and wire in place.
+.PHONY: eco-vt
+
+eco-vt: route
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_synth.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt ECO_STEP=vt
+	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish do-gds
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------

@@ -3,17 +3,22 @@
 # Timing ECO on the routed database
 # ==============================================================================
 #
-# Two steps, each a session of its own, run by 'make eco' through the flow's
-# 'run' target with ECO_STEP set:
+# Each step is a session of its own, run through the flow's 'run' target
+# with ECO_STEP set: extract and repair by 'make eco', extract and vt by
+# 'make eco-vt'.
 #
 #   extract  extracts the routed and filled database (5_3_fillcell.odb) to
 #            5_4_eco.spef and reports setup and hold at both corners
+#   vt       where setup misses its margin, swaps cells to faster Vt flavours
+#            only, with the same outlines, and writes 5_4_eco.odb with every
+#            wire as it was
 #   repair   where setup or hold misses its margin, repairs timing with those
 #            parasitics, legalizes only the new and resized cells, takes the
 #            wires off every net whose pins changed or moved, routes those
 #            nets globally (incrementally) and then routes every net again in
-#            detail; writes 5_4_eco.odb, which the Makefile finishes as the
-#            flow variant eco
+#            detail; writes 5_4_eco.odb
+#
+# The Makefile finishes 5_4_eco.odb as the flow variant eco.
 #
 # Extraction changes the database's wires in a way that detailed routing in
 # the same session does not survive (DRT-0206 after the first iteration, seen
@@ -160,6 +165,64 @@ set need_hold  [expr {$eco_wns(slow,min) < $eco_hold_margin || $eco_wns(fast,min
 
 if {!$need_setup && !$need_hold} {
   puts $report "no repair: setup and hold meet their margins ($eco_setup_margin, $eco_hold_margin ps)"
+  close $report
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Vt swaps only
+# ------------------------------------------------------------------------------
+
+# A faster Vt flavour of a cell has the same outline and pins, so the step
+# vt mends setup without moving a cell or touching a wire, and the routed
+# database needs a new GDS only. It stops with an error if anything other
+# than a master changed, or if hold then misses at either corner.
+if {$step eq "vt"} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells */SDFH*]
+  lassign [eco::snapshot] before_insts
+  if {$need_setup} {
+    # A swap calls the global router's callbacks, which crash without a
+    # router (as in the repair step below), so the router is started first.
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_0.rpt
+    global_route -start_incremental
+    eco::read_parasitics
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
+      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+    global_route -end_incremental
+  }
+
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} {
+      error "eco: Vt step added instance $name"
+    }
+    lassign [dict get $before_insts $name] master x y orient
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+      error "eco: Vt step moved instance $name"
+    }
+    set now [$inst getMaster]
+    if {[$now getName] eq $master} continue
+    set old [[ord::get_db] findMaster $master]
+    if {[$now getWidth] != [$old getWidth] || [$now getHeight] != [$old getHeight]} {
+      error "eco: $name changed outline from $master to [$now getName]"
+    }
+    incr swapped
+  }
+  if {[llength [$block getInsts]] != [dict size $before_insts]} {
+    error "eco: Vt step removed instances"
+  }
+  puts $report "Vt step: $swapped instances swapped to another Vt flavour, none moved"
+  puts "eco: $swapped instances swapped to another Vt flavour, none moved"
+  eco::figures "after Vt swaps"
+  if {$eco_wns(slow,min) < 0 || $eco_wns(fast,min) < 0} {
+    close $report
+    error "eco: hold misses after the Vt swaps"
+  }
   close $report
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
