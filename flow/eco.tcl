@@ -177,23 +177,43 @@ if {!$need_setup && !$need_hold} {
 # A faster Vt flavour of a cell has the same outline and pins, so the step
 # vt mends setup without moving a cell or touching a wire, and the routed
 # database needs a new GDS only. It stops with an error if anything other
-# than a master changed, or if hold then misses at either corner.
+# than a master changed, if a net's wire changed, or if hold then misses at
+# either corner.
 if {$step eq "vt"} {
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells */SDFH*]
   lassign [eco::snapshot] before_insts
+  set block [ord::get_db_block]
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set wires [$net getName] [[$net getWire] getLength]
+  }
   if {$need_setup} {
     # A swap calls the global router's callbacks, which crash without a
     # router (as in the repair step below), so the router is started first.
+    # It is never ended: ending it routes the swapped cells' nets again and
+    # took their wires off (64 open nets in run full10's first ECO).
     global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_0.rpt
     global_route -start_incremental
     eco::read_parasitics
     repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
       -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
-    global_route -end_incremental
   }
 
-  set block [ord::get_db_block]
+  set changed_wires 0
+  dict for {name length} $wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] getLength] != $length} {
+      puts "eco: the wire of net $name changed"
+      incr changed_wires
+    }
+  }
+  if {$changed_wires > 0} {
+    close $report
+    error "eco: Vt step changed the wires of $changed_wires nets"
+  }
+
   set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
