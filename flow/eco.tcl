@@ -177,8 +177,8 @@ if {!$need_setup && !$need_hold} {
 # A faster Vt flavour of a cell has the same outline and pins, so the step
 # vt mends setup without moving a cell or touching a wire, and the routed
 # database needs a new GDS only. It stops with an error if anything other
-# than a master changed, if a net's wire changed, or if hold then misses at
-# either corner.
+# than a master changed, if a routed net lost its wire or got a new one, or
+# if hold then misses at either corner.
 if {$step eq "vt"} {
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells */SDFH*]
@@ -187,7 +187,7 @@ if {$step eq "vt"} {
   set wires [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    dict set wires [$net getName] [[$net getWire] getLength]
+    dict set wires [$net getName] [[$net getWire] getId]
   }
   if {$need_setup} {
     # A swap calls the global router's callbacks, which crash without a
@@ -202,9 +202,9 @@ if {$step eq "vt"} {
   }
 
   set changed_wires 0
-  dict for {name length} $wires {
+  dict for {name wire} $wires {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] getLength] != $length} {
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] getId] != $wire} {
       puts "eco: the wire of net $name changed"
       incr changed_wires
     }
