@@ -97,6 +97,7 @@ eco-vt: route
 	cp $(RESULTS)/1_synth.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt ECO_STEP=vt
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_apply ECO_STEP=vt_apply
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 	$(ORFS_ECO) do-finish do-gds
 

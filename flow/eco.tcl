@@ -158,6 +158,63 @@ if {$step eq "extract"} {
   close $report
   exit
 }
+# The swaps of the step vt are made again on the routed database in a
+# session without a global router or parasitics estimate, before either is
+# started: in the step vt the router's callbacks took the swapped cells'
+# wires off (64 open nets in run full10's first ECO).
+if {$step eq "vt_apply"} {
+  set block [ord::get_db_block]
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set wires [$net getName] [[$net getWire] getId]
+  }
+  set swaps [open [file join $::env(RESULTS_DIR) 5_4_eco_vt.txt]]
+  set swapped 0
+  foreach line [split [string trim [read $swaps]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name master new_master
+    set inst [$block findInst $name]
+    set old [[ord::get_db] findMaster $master]
+    set new [[ord::get_db] findMaster $new_master]
+    if {$inst eq "NULL" || $new eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "eco: cannot swap $name from $master to $new_master"
+    }
+    if {[$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+      error "eco: $name would change outline from $master to $new_master"
+    }
+    $inst swapMaster $new
+    incr swapped
+  }
+  close $swaps
+
+  set changed_wires 0
+  dict for {name wire} $wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] getId] != $wire} {
+      puts "eco: the wire of net $name changed"
+      incr changed_wires
+    }
+  }
+  if {$changed_wires > 0} {
+    close $report
+    error "eco: the swaps changed the wires of $changed_wires nets"
+  }
+  puts $report "Vt step: $swapped instances swapped to another Vt flavour, no cell moved, no wire changed"
+  puts "eco: $swapped instances swapped to another Vt flavour, no cell moved, no wire changed"
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef_file
+  }
+  eco::figures "after Vt swaps"
+  if {$eco_wns(slow,min) < 0 || $eco_wns(fast,min) < 0} {
+    close $report
+    error "eco: hold misses after the Vt swaps"
+  }
+  close $report
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
 eco::read_parasitics
 eco::figures "repair step, extracted parasitics read"
 set need_setup [expr {$eco_wns(slow,max) < $eco_setup_margin || $eco_wns(fast,max) < $eco_setup_margin}]
@@ -183,68 +240,29 @@ if {$step eq "vt"} {
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells */SDFH*]
   lassign [eco::snapshot] before_insts
-  set block [ord::get_db_block]
-  set wires [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    dict set wires [$net getName] [[$net getWire] getId]
-  }
   if {$need_setup} {
     # A swap calls the global router's callbacks, which crash without a
     # router (as in the repair step below), so the router is started first.
-    # It is never ended: ending it routes the swapped cells' nets again and
-    # took their wires off (64 open nets in run full10's first ECO).
     global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_0.rpt
     global_route -start_incremental
     eco::read_parasitics
     repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
       -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   }
-
-  set changed_wires 0
-  dict for {name wire} $wires {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] getId] != $wire} {
-      puts "eco: the wire of net $name changed"
-      incr changed_wires
-    }
-  }
-  if {$changed_wires > 0} {
-    close $report
-    error "eco: Vt step changed the wires of $changed_wires nets"
-  }
-
-  set swapped 0
+  set block [ord::get_db_block]
+  set swaps [open [file join $::env(RESULTS_DIR) 5_4_eco_vt.txt] w]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_insts $name]} {
       error "eco: Vt step added instance $name"
     }
-    lassign [dict get $before_insts $name] master x y orient
-    lassign [$inst getLocation] now_x now_y
-    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
-      error "eco: Vt step moved instance $name"
+    set master [lindex [dict get $before_insts $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      puts $swaps [list $name $master [[$inst getMaster] getName]]
     }
-    set now [$inst getMaster]
-    if {[$now getName] eq $master} continue
-    set old [[ord::get_db] findMaster $master]
-    if {[$now getWidth] != [$old getWidth] || [$now getHeight] != [$old getHeight]} {
-      error "eco: $name changed outline from $master to [$now getName]"
-    }
-    incr swapped
   }
-  if {[llength [$block getInsts]] != [dict size $before_insts]} {
-    error "eco: Vt step removed instances"
-  }
-  puts $report "Vt step: $swapped instances swapped to another Vt flavour, none moved"
-  puts "eco: $swapped instances swapped to another Vt flavour, none moved"
-  eco::figures "after Vt swaps"
-  if {$eco_wns(slow,min) < 0 || $eco_wns(fast,min) < 0} {
-    close $report
-    error "eco: hold misses after the Vt swaps"
-  }
+  close $swaps
   close $report
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
 
