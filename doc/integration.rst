@@ -108,35 +108,36 @@ boundary. pclk is the APB clock, asynchronous to clk.
 The port budgets of the constraints are counted from the mean clock arrival
 at the slice's registers of that clock, taken again at each corner after
 the clock tree. The arrival at the port registers themselves decides how far
-the budgets hold at the boundary. Run full9's final parasitics were measured
+the budgets hold at the boundary. Run full10's final parasitics were measured
 twice, by the project's port clock check and by the sign-off clock check,
 each over its own set of port registers (659 on clk and 97 on pclk for the
-port clock check, which leaves out the scan ports, and 684 and 97 for the
+port clock check, which leaves out the scan ports, and 685 and 97 for the
 sign-off check). The
 results are given in the following table as the mean insertion and the
 largest deviation of a port register from it. The corners are SS (0.63 V,
 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The port clock check does not
 run at TT.
 
-.. table:: Clock insertion at the port registers, run full9
+.. table:: Clock insertion at the port registers, run full10
 
    =====  ======  ====================  ====================
    Clock  Corner  Port clock check      Sign-off check
    =====  ======  ====================  ====================
-   clk    SS      395.8 ps, 28.5 ps     387.2 ps, 41.2 ps
-   clk    TT      not measured          286.1 ps, 28.1 ps
-   clk    FF      230.1 ps, 15.7 ps     229.4 ps, 20.6 ps
-   pclk   SS      202.5 ps, 8.8 ps      205.0 ps, 8.1 ps
-   pclk   TT      not measured          147.7 ps, 4.4 ps
-   pclk   FF      112.7 ps, 3.0 ps      115.9 ps, 2.7 ps
+   clk    SS      399.2 ps, 28.6 ps     398.2 ps, 36.2 ps
+   clk    TT      not measured          294.1 ps, 26.8 ps
+   clk    FF      232.2 ps, 11.2 ps     235.3 ps, 21.6 ps
+   pclk   SS      201.5 ps, 14.5 ps     207.2 ps, 12.5 ps
+   pclk   TT      not measured          149.4 ps, 8.5 ps
+   pclk   FF      111.1 ps, 8.0 ps      117.2 ps, 6.7 ps
    =====  ======  ====================  ====================
 
-The sign-off check's largest deviation on clk is that of a register driving
-a scan output, which the port clock check leaves out. The Liberty views give
-each clock's insertion over all its registers as the minimum and maximum
-clock tree path, over the input slews of their tables: clk 293 to 421 ps
-slow and 185 to 250 ps fast, pclk 147 to 187 ps slow and 94 to 107 ps fast.
-They have no typical corner.
+The sign-off check's largest deviation on clk is that of
+g_lane[0].u_fwd.s3_qam16, outside the port clock check's set. The Liberty
+views give each clock's insertion over all its registers as the minimum and
+maximum clock tree path, over the input slews of their tables (run full9's
+views: clk 293 to 421 ps slow and 185 to 250 ps fast, pclk 147 to 187 ps
+slow and 94 to 107 ps fast; not read again for run full10). They have no
+typical corner.
 
 2.2 Resets
 ----------
@@ -276,28 +277,27 @@ Done, fail and the mask hold while test_mbist_en stays high. Gain writes are
 refused while the synchronized test_mbist_en is high. An rst_n during a run
 clears it, and if test_mbist_en is still high the run starts again from the
 beginning once the reset ends. This holds also when the run had finished, and
-E3 counts as edge 1 of the new run. For run full9 BIST passed on the final netlist
+E3 counts as edge 1 of the new run. For run full10 BIST passed on the final netlist
 in gate-level simulation, and a fault planted in the smoother gain RAM set
 fail (the project's BIST check).
 
 3.3 Scan
 --------
 
-Full scan puts all 10,169 flip-flops of the slice on 17 chains, 16 on clk
+Full scan puts all 10,160 flip-flops of the slice on 17 chains, 16 on clk
 and one on pclk. The chains are stitched by location within each clock, so
 the chain lengths and the order of flip-flops can change from run to run.
-Those of run full9 are given in the following table. ASAP7 scan flip-flops
+Those of run full10 are given in the following table. ASAP7 scan flip-flops
 have an inverting output, so a chain with an odd number of flip-flops
 inverts.
 
-.. table:: Scan chains, run full9
+.. table:: Scan chains, run full10
 
    ======================================  =====  =========  ==================================
    Chains                                  Clock  Flops      test_scan_out against test_scan_in
    ======================================  =====  =========  ==================================
-   0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14     clk    624 each   true, 624 cycles later
-   3, 6, 9, 12, 15                         clk    623 each   inverted, 623 cycles later
-   16                                      pclk   190        true, 190 cycles later
+   0 to 15                                 clk    624 each   true, 624 cycles later
+   16                                      pclk   176        true, 176 cycles later
    ======================================  =====  =========  ==================================
 
 Chain n runs from test_scan_in[n] to test_scan_out[n]. Scan shift is run as
@@ -310,16 +310,17 @@ follows.
 3. Drive each test_scan_in within 5 ns after the rising edge of its chain's
    clock and sample each test_scan_out at the next rising edge, as the test
    port budgets of the shift mode allow.
-4. Shift 624 cycles to load or unload every clk chain, and 190 cycles for the
+4. Shift 624 cycles to load or unload every clk chain, and 176 cycles for the
    pclk chain.
 5. After scan test, assert rst_n and presetn for their minimum lengths before
    functional use, because the chains leave every register in an arbitrary
    state.
 
-The tap bus registers are on chains 4 to 10, so ``tap_out_`` carries scan
+The tap bus registers are on clk chains (chains 4 to 10 in run full9; not
+listed for run full10), so ``tap_out_`` carries scan
 data, valid included, while the chains shift. The south neighbor must ignore
-the tap bus during scan test. For run full9 a shift simulation through all
-17 chains of the final netlist compared 14,447 bits over 1,448 cycles without
+the tap bus during scan test. For run full10 a shift simulation through all
+17 chains of the final netlist compared 14,456 bits over 1,448 cycles without
 error (the project's scan check).
 
 4 Power and Bumps
@@ -363,11 +364,12 @@ each 16 um pad (flow/power_sources.toml, generated by flow/bumps.py).
          (200, 10), (200, 110)
    ====  ====================================================================
 
-Run full9's sign-off read a static drop of 2.35% on VDD (16.5 mV, at the
-smoother gain RAM) and 2.13% on VSS at this offset, against 2.4%. The
-project's IR map at 1.25 times the peak-load power (flow/ir_map.tcl) read
-2.765% on VDD and 2.487% on VSS at the same offset, against 3%, in run
-full9 (runs/full9.rst). No other offset was analyzed. The peak-load power is given in the specification,
+Run full10's sign-off read a static drop of 2.37% on VDD (16.6 mV, at a
+clock buffer of lane 0's bank) and 2.12% on VSS (14.9 mV, at the smoother
+gain RAM) at this offset, against 2.4%. The project's IR map at 1.25 times
+the peak-load power (flow/ir_map.tcl) read 2.757% on VDD and 2.483% on VSS
+at the same offset, both at the smoother gain RAM, against 3%, in run full10
+(runs/full10.rst). No other offset was analyzed. The peak-load power is given in the specification,
 section 13.7.
 
 5 Hand-off Views
@@ -376,8 +378,8 @@ section 13.7.
 ``make views`` builds the hand-off views in the following table from the
 routed database, in build/views, and checks them (flow/check_views.py). Each
 corner and each mode is written in an OpenROAD session of its own. They were
-built for run full9 (make views, 14:14 to 14:23 on 2026-12-25), and every
-item of the check passed.
+built for run full10 (make views VARIANT=eco, 21:24 to 21:33 on
+2026-12-25), and every item of the check passed.
 
 .. table:: Hand-off views
 
@@ -425,7 +427,7 @@ is the cell area (21,846 um2), not the die area.
 6 Not Checked
 =============
 
-The items in the following table were not checked for run full9, or were
+The items in the following table were not checked for run full10, or were
 checked only in part. Figures that rest on the SRAM models are estimates
 wherever these notes or the specification give them.
 

@@ -876,13 +876,13 @@ Lateral spread in M9 and M8 dominates the drop, so each rail takes at least
 region, which leaves the tap bus and the lane buses their room.
 
 Peak load is full-rate random 16QAM or scan shift, whichever draws more in
-the testbench's activity. Both were measured on run full9's final netlist
+the testbench's activity. Both were measured on run full10's final netlist
 with its extracted parasitics, at the typical corner (TT, 0.7 V, 25 C), as
 the following table shows. For IR analysis the sign-off configuration adds
 2.5 mW to each 256x64 macro and 1.0 mW to each 64x64 macro, 22.0 mW in all,
 to the power that their Liberty views give.
 
-.. table:: Peak load, run full9 (TT, 0.7 V, 25 C, estimates)
+.. table:: Peak load, run full10 (TT, 0.7 V, 25 C, estimates)
 
    ==============================  ====================  =====================
    Item                            Workload              Scan shift
@@ -890,21 +890,21 @@ to the power that their Liberty views give.
    Activity                        test=workload         all 17 chains
    Clocks                          clk 0.96969 ns,       clk and pclk 10 ns
                                    pclk 10 ns
-   Standard cells                  30.9 mW               9.07 mW
+   Standard cells                  30.6 mW               9.07 mW
    Macros, by their Liberty views  29.6 mW               4.53 mW
    Macro allowance for IR          22.0 mW               not added
-   Total                           82.5 mW               13.60 mW
+   Total                           82.2 mW               13.60 mW
    Measured by                     sign-off power check  own shift power check
    ==============================  ====================  =====================
 
 The workload is the testbench's run of twelve gapless groups of random
 16QAM on all four lanes, with random traffic on the tap bus. Scan shift is a
 gate-level simulation that shifts random data through all 17 chains for 300
-cycles after filling them. The workload draws 6.1 times the scan shift
+cycles after filling them. The workload draws 6.0 times the scan shift
 power, and still 2.3 times as much if the macro allowance is added to scan
 shift too (35.6 mW). The peak load is therefore the full-rate workload,
-82.5 mW at TT in run full9 (run full7 gave the same figures). Scan shift takes more energy in each of its
-cycles (about 136 pJ, against about 59 pJ for the workload without the
+82.2 mW at TT in run full10 (82.5 mW in runs full7 and full9). Scan shift takes more energy in each of its
+cycles (about 136 pJ, against about 58 pJ for the workload without the
 allowance), but it runs at 100 MHz, about a tenth of the core clock.
 
 Power is read at TT because the sign-off command measures it at the typical

@@ -36,3 +36,13 @@ full9-cts,2026-12-25,6348035,clock tree with setup and hold repair,126530,n/a,n/
 full9-grt,2026-12-25,6348035,global route with clock slew step and repair,n/a,n/a,n/a,-0.0360,-1.16,+0.0107 (781 hold buffers),0,n/a,hook from -90.6 ps; 54 min (stage 62 min); 8 tree nets over 42 ps at SS
 full9-route,2026-12-25,6348035,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,router clean after 5 passes; 542761 um; 75 min at 40.1 GB
 full9-final,2026-12-25,d111fbf,GDS and sign-off run from an empty build folder,130203,22255,60,+0.0133,0.0,+0.0044 (FF all modes),0,0,SIGNOFF PASS with --record; IR at 1.25 times 2.765%/2.487%; port clocks 28.5 ps; own checks pass
+full10-synth,2026-12-25,d6c4915,synthesis from an empty build folder,112431,n/a,n/a,n/a,n/a,n/a,n/a,n/a,RTL with the GROUP_ERRORS read at any rate (clear flag and its synchronizer)
+full10-floorplan,2026-12-25,d6c4915,floorplan,112585,19687,53,+0.1593,0.0,-0.0153,n/a,n/a,37 synchronizers (one more: the clear flag)
+full10-place,2026-12-25,d6c4915,detailed placement with setup repair,118502,20664,55,-0.0623,-3.80,-0.0061,n/a,n/a,flow report at SS with ideal clocks: setup met
+full10-cts,2026-12-25,d6c4915,clock tree with setup and hold repair,120522,21037,56,0.0,0.0,repaired with 10 ps margin (9721 buffers),n/a,n/a,154 clock cells moved off macro edges
+full10-grt1,2026-12-25,d6c4915,global route with four clock slew passes (stopped),n/a,n/a,n/a,-0.0580,-4.15,-0.0243 (hold repair stalled),0,n/a,two ICGx1 gates left at 175.8 and 136.2 ps after late splits; stopped at 17:58
+full10-grt,2026-12-25,3be72c2,global route with eight clock slew passes and repair,130351,21769,58,-0.0509,-2.61,+0.0095 (3366 hold buffers),0,n/a,hook from -107.8 ps; 48 min (stage 56 min); 10 tree nets over 42 ps at SS
+full10-route,2026-12-25,3be72c2,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,router clean after 7 passes; 544137 um; 77 min at 39.3 GB
+full10-eco1,2026-12-25,48271a4,Vt-swap ECO on the routed database (make eco-vt),n/a,n/a,n/a,+0.0061,0.0,+0.0065 (FF),n/a,n/a,extracted: setup at SS -16.4 ps before; 23 cells to SLVT; 64 nets left open by the router's callbacks (sign-off routing and LVS failed)
+full10-eco,2026-12-25,1c4799e,Vt-swap ECO with the swaps made in a session of their own (steps vt and vt_apply),n/a,n/a,n/a,+0.0061,0.0,+0.0065 (FF),n/a,n/a,extracted: 23 cells to SLVT; no cell moved and no wire changed
+full10-final,2026-12-25,1c4799e,sign-off of the variant eco with --record and own checks,128969,22107,59,+0.0061,0.0,+0.0044 (FF all modes),0,0,SIGNOFF PASS (29 passed; lock included); IR at 1.25 times 2.757%/2.483%; port clocks 28.6 ps; own checks pass

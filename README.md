@@ -10,9 +10,9 @@ over APB. The slice is one flat level, cpr_slice, with ten SRAM macros, full
 scan, memory BIST, a 256-bit tap bus with its valid passing from north to
 south, and its own power grid on M8 and M9.
 
-![Run full9's final layout by unit: SRAM field in the middle, lanes either side, tap bus in magenta](runs/full9_overview.png)
+![Run full10's final layout by unit: SRAM field in the middle, lanes either side, tap bus in magenta](runs/full10_overview.png)
 
-The picture shows run full9's final database, 249.9 x 156.1 um, drawn by
+The picture shows run full10's final database, 249.9 x 156.1 um, drawn by
 flow/layout_picture.tcl (PICTURE_OVERVIEW=1). The ten SRAM macros are dark
 grey, with the eight symbol SRAMs in two rows in the middle field and the two
 gain RAMs on the north edge. Forward filters are blue and smoothers orange,
@@ -21,58 +21,63 @@ sequencer, gain tables, registers and BIST are purple. The tap bus registers
 and their buffers are magenta, as are the tap_in_ pins on the north edge and
 the tap_out_ pins on the south edge.
 
-## Release 1.1
+## Current Sign-Off
 
-Release 1.1 is the design and flow of commit 6348035 with the benches,
-checks and documents of commit d111fbf, signed off in run full9
-(runs/full9.rst). Its run records and this page were added after it, in the
-commit tagged release-1.1. Commit 6348035 mends three defects in the
-crossings between pclk and clk of release 1.0 (tag release-1.0): the format
-of a group is now kept from its opening to the slicer, the clk side holds
-run low after its own reset until it has seen presetn high, and GROUP_ERRORS
-is read through a filter (specification, section 1.3). Run full9 built every
-stage again from synthesis with `make flow NUM_CORES=8` from an empty build
-folder, and `make signoff RECORD=1 SIGNOFF_JOBS=8` gave SIGNOFF PASS with the
-outline goal met and every own check passed. The release run (`signoff run
-signoff/cpr_slice.toml -D variant=base --release`) on the same database gave
-SIGNOFF PASS with 30 checks passed and nothing pending (14:37 to 15:13 on 2026-12-25), the lock check included. Every limit and goal of the specification is met. Neither
-release needed an ECO, so no ECO script or patch is kept for one. What is
-still open is listed under Status.
+The RTL of commit d6c4915 with the flow of commit 1c4799e is signed off in
+run full10 (runs/full10.rst), with the benches, checks and documents of
+commit 1c4799e. Commit d6c4915 makes GROUP_ERRORS follow the count at any
+rate of dropped groups, where release 1.1 (tag release-1.1, run full9)
+returned the count from before the errors for as long as a group was
+dropped once a pclk cycle or faster (specification, section 1.3). Run
+full10 built every stage again from synthesis with `make flow NUM_CORES=8`
+from an empty build folder; its global route ran a second time after the
+clock slew step was given eight passes (commit 3be72c2). The routed
+database missed setup at SS by 16.4 ps, and the ECO stage `make eco-vt`
+(flow/eco.tcl, commit 1c4799e) swapped 23 cells to SLVT without moving a
+cell or changing a wire. The sign-off command on that result (`signoff run
+signoff/cpr_slice.toml -D variant=eco --record`) gave SIGNOFF PASS (29 checks passed, the lock
+check included), and the own checks of flow/signoff.sh all passed. The release run
+(`--release`) has not been made on run full10, so release 1.1 is still the
+last release. The ECO stage is part of the flow and runs at commit 1c4799e;
+no other ECO script or patch is kept. What is still open is listed under
+Status.
 
 ## Targets and Results
 
-The targets of the specification and the measured results of run full9 are
-listed in the following table. The RTL and flow are those of commit 6348035,
-and the sign-off command, benches and own checks those of commit d111fbf.
+The targets of the specification and the measured results of run full10 are
+listed in the following table. The RTL is that of commit d6c4915, and the
+flow, ECO, sign-off command, benches and own checks those of commit 1c4799e.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off | setup +13.3 ps in func and mbist at SS; +242.0 ps at TT, +277.2 ps at FF; shift +4.69 ns (sign-off, extracted) | full9, d111fbf |
-| Hold | met | +9.3 ps at SS, +8.3 ps at TT, +4.4 ps at FF in func, shift and mbist (sign-off) | full9, d111fbf |
-| Port registers | within 30 ps of the mean arrival | clk 28.5 ps (SS), 15.7 ps (FF); pclk 8.8 ps, 3.0 ps (own check, final SPEF); sign-off port skew 41.2 ps at SS, over a set that includes the scan outputs | full9, d111fbf |
-| Clock pin slew at TT | at most 60 ps | 34.0 ps (sign-off) | full9, d111fbf |
-| Slew, capacitance | at most 320 ps | 0 pins over (sign-off electrical check) | full9, d111fbf |
-| Throughput | 4.0 symbols a cycle | 4.0 (sign-off bench, test=workload) | full9, d111fbf |
-| Size | 104,000 cells planned, at most 1.5 times that | 113,908 cells synthesized, 109,895 logic cells judged, 130,203 placed (sign-off size check passes) | full9, d111fbf |
-| Outline | about 1.6:1 at 53%; die area at most 38,993 um2 (frozen at RTL freeze) | 249.858 x 156.060 um die, 38,992.8 um2, 1.601:1; 59.7% final (sign-off goal passes) | full9, d111fbf |
-| SLVT share | at most 25% of cells | 12.76% (own check, final database) | full9, d111fbf |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (sign-off wire lengths; own check) | full9, d111fbf |
-| Routing | no overflow, DRC clean | global route 0 overflow; router 0 violations after 5 passes; sign-off routing: 0 shorts, 0 opens | full9, d111fbf |
-| DRC, LVS | clean | DRC passes in the deck's 80 sampled windows; LVS 0 shorts and 0 opens (metal traced to pins; the kit has no LVS deck) | full9, d111fbf |
-| Scan | 16 chains on clk, 1 on pclk | 623 to 624 flops on clk, 190 on pclk; shift simulation through all 17 chains on the final netlist (own checks); 36 synchronizer pairs, each first stage followed on its chain by its second stage (scan stitch) | full9, d111fbf |
-| Peak-load power | recorded | 82.5 mW at TT (0.7 V, 25 C) on the full-rate 16QAM workload, the peak load, an estimate with the typical-only SRAM models (sign-off; specification, section 13.7) | full9, d111fbf |
-| Static IR drop at peak load | 2.4% per rail | VDD 2.35% (16.5 mV), VSS 2.13% (sign-off) | full9, d111fbf |
-| Static IR drop at 1.25 times peak, per rail | under 3% | VDD 2.765% (19.4 mV), VSS 2.487% (17.4 mV), worst at the smoother gain RAM, an estimate with the typical-only SRAM models (own check, flow/ir_map.tcl) | full9, d111fbf |
-| Scan shift power | recorded | 13.60 mW at TT at 100 MHz, final SPEF (own check); the workload is 6.1 times larger | full9, d111fbf |
-| Memory BIST on the netlist | passes | passes on the final netlist (clean and with a planted fault) (own check) | full9, d111fbf |
-| Coverage | 90% of lines and branches | 100% lines, 99.9% branches (sign-off) | full9, d111fbf |
-| Mutants | 85% of 30, 70% of 20 in control | 100% in all, 95% in control with the extra bench, 90% without it (sign-off; release) | full9, d111fbf |
-| Reset crossings | complete groups output after presetn, no group on a stale run, GROUP_ERRORS read as a held count | bench runs presetn_group_end and resets_together (in test=resets) pass, and fail on release 1.0's RTL; the GROUP_ERRORS proof passes, and fails without the filter (sign-off bench and faults; tests/crossing_checks) | full9, d111fbf |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off | setup +6.1 ps in func and mbist at SS; +240.7 ps at TT, +284.8 ps at FF; shift +4.68 ns (sign-off, extracted) | full10, 1c4799e |
+| Hold | met | +18.6 ps at SS, +11.8 ps at TT, +4.4 ps at FF in func, shift and mbist (sign-off) | full10, 1c4799e |
+| Port registers | within 30 ps of the mean arrival | clk 28.6 ps (SS), 11.2 ps (FF); pclk 14.5 ps, 8.0 ps (own check, final SPEF); sign-off port skew 36.2 ps at SS, over a set that includes the scan outputs | full10, 1c4799e |
+| Clock pin slew at TT | at most 60 ps | 33.4 ps (sign-off) | full10, 1c4799e |
+| Slew, capacitance | at most 320 ps | 0 pins over (sign-off electrical check) | full10, 1c4799e |
+| Throughput | 4.0 symbols a cycle | 4.0 (sign-off bench, test=workload) | full10, 1c4799e |
+| Size | 104,000 cells planned, at most 1.5 times that | 112,421 cells synthesized, 108,433 logic cells judged, 128,969 placed (sign-off size check passes) | full10, 1c4799e |
+| Outline | about 1.6:1 at 53%; die area at most 38,993 um2 (frozen at RTL freeze) | 249.858 x 156.060 um die, 38,992.8 um2, 1.601:1; 59.3% final (sign-off goal passes) | full10, 1c4799e |
+| SLVT share | at most 25% of cells | 12.79% (own check, final database) | full10, 1c4799e |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (sign-off wire lengths; own check) | full10, 1c4799e |
+| Routing | no overflow, DRC clean | global route 0 overflow; router 0 violations after 7 passes; sign-off routing: 0 shorts, 0 opens | full10, 1c4799e |
+| DRC, LVS | clean | DRC passes in the deck's 80 sampled windows; LVS 0 shorts and 0 opens (metal traced to pins; the kit has no LVS deck) | full10, 1c4799e |
+| Scan | 16 chains on clk, 1 on pclk | 624 flops on each clk chain, 176 on pclk; shift simulation through all 17 chains on the final netlist (own checks); 37 synchronizer pairs, each first stage followed on its chain by its second stage (scan stitch) | full10, 1c4799e |
+| Peak-load power | recorded | 82.2 mW at TT (0.7 V, 25 C) on the full-rate 16QAM workload, the peak load, an estimate with the typical-only SRAM models (sign-off; specification, section 13.7) | full10, 1c4799e |
+| Static IR drop at peak load | 2.4% per rail | VDD 2.37% (16.6 mV), VSS 2.12% (14.9 mV) (sign-off) | full10, 1c4799e |
+| Static IR drop at 1.25 times peak, per rail | under 3% | VDD 2.757% (19.3 mV), VSS 2.483% (17.4 mV), worst at the smoother gain RAM, an estimate with the typical-only SRAM models (own check, flow/ir_map.tcl) | full10, 1c4799e |
+| Scan shift power | recorded | 13.60 mW at TT at 100 MHz, final SPEF (own check) | full10, 1c4799e |
+| Memory BIST on the netlist | passes | passes on the final netlist (clean and with a planted fault) (own check) | full10, 1c4799e |
+| Coverage | 90% of lines and branches | 100% lines, 99.9% branches (sign-off) | full10, 1c4799e |
+| Mutants | 85% of 30, 70% of 20 in control | 100% in all, 95% in control with the extra bench (sign-off) | full10, 1c4799e |
+| Reset crossings | complete groups output after presetn, no group on a stale run, GROUP_ERRORS read as a held count | bench runs presetn_group_end and resets_together (in test=resets) pass, and fail on release 1.0's RTL; the GROUP_ERRORS proof passes, and fails on its four bad inputs (sign-off bench and faults; tests/crossing_checks) | full10, 1c4799e |
+| GROUP_ERRORS at any error rate | a held count within four pclk periods (interface, 4.1) | bench run group_errors_rate (in test=resets) passes, and fails on release 1.1's RTL (954 of 1,187 reads); the crossing proof's read_recent passes (sign-off bench and faults C3, C4; tests/crossing_checks) | full10, 1c4799e |
 
 The IR figures at 1.25 times rest on the flow's resistance for M8 and M9,
 which the kit does not give. With M7's resistance for both, as the sign-off
 IR check takes it, a probe on run full7 gave 2.954% on VDD and 2.662% on VSS
-(runs/ir_map_full7.rst); the probe was not repeated on run full9.
+(runs/ir_map_full7.rst); the probe was not repeated on runs full9 and
+full10.
 
 ## Status
 
@@ -104,32 +109,46 @@ synchronizer stages on one clock bin with nothing between them, leaf buffers
 moved to their registers and clock cells kept off the macro edges; the clock
 slew step and the repair of design rules and timing on global-route
 parasitics; routing without overflow or violation; GDS; the whole flow and
-sign-off from an empty build folder (runs full8 and full9); the IR map at
+sign-off from an empty build folder (runs full8 to full10); the IR map at
 1.25 times the peak load; the hand-off views with supply pins and an SDC for
-each mode (make views, run full9); the integration notes.
+each mode (make views, run full10); an ECO stage of Vt swaps on the routed
+database (make eco-vt); the integration notes.
 
 Open items and weaknesses:
 
-- Hold repair added 9,970 buffers in run full9 (9,189 at the clock tree,
-  781 at global route). In run full7, with 12,996, two thirds were on scan
-  chain links between flops under different clock gates, because the chains
-  are stitched before the clock tree (runs/hold_full7.rst); run full9's
-  were not sorted by cause. Ordering each chain by leaf net would remove
+- Hold repair added 13,087 buffers in run full10 (9,721 at the clock tree,
+  3,366 at global route, where the repair stood at +2.3 ps on one scan
+  input for most of its iterations). In run full7, with 12,996, two thirds
+  were on scan chain links between flops under different clock gates,
+  because the chains are stitched before the clock tree
+  (runs/hold_full7.rst); run full10's were not sorted by cause. Ordering each chain by leaf net would remove
   most; not tried.
 - In run full7 the ten hung macro clock pins arrived 9 to 60 ps (SS) and
   29 to 65 ps (FF) after a target 50 ps ahead of their own registers: the
   hang buffer and its wire take 37 to 52 ps where the hook allows 20, and
   the lead is set at SS (runs/hold_full7.rst). Hold repair covers their
-  inputs. The flow is unchanged, and run full9 was not measured.
-- Hold margin at FF is +4.4 ps, on a scan path. No ECO on the routed
-  database was run (make eco exists; none was needed).
-- Eight clock tree nets stay over 42 ps at SS on global routes in run
-  full9, seven of them macro hang buffers (one at 75.3 ps), none driving a
-  register; sign-off clock pin slew is 34.0 ps at TT.
-- The sign-off port skew at SS grew to 41.2 ps in run full9 (28.5 ps in run
-  full8), against its limit of 48.5 ps, at a register that drives a scan
-  output. The own port clock check of the specification's 30 ps reads
-  28.5 ps on clk at SS (22.1 ps in run full8), 1.5 ps inside it.
+  inputs. The hook is unchanged, and runs full9 and full10 were not
+  measured.
+- Hold margin at FF is +4.4 ps. Run full10's ECO swapped 23 cells for
+  setup only (make eco-vt); make eco, which also repairs hold and routes
+  every net again, has not been run on this design.
+- Ten clock tree nets stay over 42 ps at SS on global routes in run
+  full10: seven macro hang buffers (one at 83.9 ps) and two clock gates of
+  lane 1's forward filter, one at its largest size (83.4 ps) after splits
+  below it, and one at 47.0 ps. Sign-off clock pin slew is 33.4 ps at
+  TT.
+- The sign-off port skew at SS is 36.2 ps in run full10 (41.2 ps in run
+  full9), against its limit of 48.5 ps. The own port clock check of the
+  specification's 30 ps reads 28.6 ps on clk at SS (28.5 ps in run full9),
+  1.4 ps inside it.
+- In the ECO stage, the resizer's Vt swaps took the wires of the swapped
+  cells' nets off (64 open nets in run full10's first ECO), also with the
+  incremental global route left open. The step vt therefore only finds the
+  swaps, and vt_apply makes them in a session without a router or
+  parasitics estimate, checking every routed net's wire. The cause inside
+  OpenROAD was not found.
+- The release run (`--release`) was not made on run full10, so no release
+  tag follows release 1.1.
 - After the clock slew step's edits, repair_timing stopped with EST-0104
   (inconsistent parasitics state) unless a placement estimate and a
   global-route estimate ran first; flow/grt_post.tcl does so. The cause was
@@ -171,9 +190,10 @@ Open items and weaknesses:
 - OpenROAD writes two derate lines of 5_1_grt.sdc and one list of the
   global route database in an order that changes from run to run; the
   results are the same (runs/full8.rst).
-- In run full9, OpenROAD-flow-scripts ran its final report and GDS merge
-  again at the start of make signoff, after the checkout had been
-  fast-forwarded; the two results were not compared.
+- In run full10, as in run full9, OpenROAD-flow-scripts ran the base
+  variant's final report and GDS merge again at the start of make signoff,
+  after the checkout had been fast-forwarded. The signed-off variant eco
+  was finished once, by make eco-vt.
 
 ## Repository
 
@@ -212,9 +232,17 @@ seen to fail; they are listed in the following table. With RECORD=1 the
 sign-off command also writes its main figures to runs/signoff.csv (its
 --record), which is then committed; later runs are held within 2% of it.
 SIGNOFF_JOBS sets the sign-off command's jobs (4 by default). On 8 threads,
-run full9's stages took 3 hours to GDS (global route 62 minutes, detailed
-routing 75 minutes at up to 41 GB), the sign-off command 30 minutes (-j 8)
-and the own checks 21 minutes, the IR map included.
+run full10's stages took about 3 hours to GDS (global route 56 minutes,
+detailed routing 77 minutes at up to 40 GB), the sign-off command
+32 minutes (-j 8) and the own checks 18 minutes, the IR map
+included.
+
+The last setup misses are mended on the routed database by `make eco-vt`
+(flow/eco.tcl), which extracts it, swaps cells on the failing paths to
+faster Vt flavours of the same outline, and finishes the result to GDS as
+the flow variant eco without moving a cell or changing a wire. `make eco`
+repairs setup and hold by sizing and buffering instead, and routes every net
+again. Sign-off then reads the variant with VARIANT=eco.
 
 | Check | Script | Bad input |
 |---|---|---|
@@ -236,9 +264,9 @@ as pg_pin groups. Each corner and each mode is written in a session of its
 own (flow/views.tcl, flow/views_sdc.tcl, flow/lib_pg_pins.py,
 flow/lef_supply_openings.py), and flow/check_views.py then holds them to the
 netlist, the outline, the constraints and each other (tests/view_checks
-lists its items). Run full9's views passed it (make views, 14:14 to 14:23 on
-2026-12-25, 778 signal pins, 198 straps of each rail on M9, 754 of 754
-tables faster at FF). The integration notes, section 5, say what the chip
+lists its items). Run full10's views passed it (make views VARIANT=eco,
+21:24 to 21:33 on 2026-12-25, 778 signal pins, 198 straps of each rail on
+M9, 754 of 754 tables faster at FF). The integration notes, section 5, say what the chip
 must connect.
 
 Two analysis scripts read a finished run without judging it:
