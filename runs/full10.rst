@@ -127,8 +127,9 @@ and writes the database::
 The figures of that session are those of the step vt: setup at SS went
 from -16.4 to +6.1 ps on extracted parasitics, and hold stayed at +18.9 ps
 at SS and +6.5 ps at FF. Both ECO sessions and the finish of the variant
-took 11 minutes (21:12 to 21:23), with the extraction of the first ECO
-reused.
+took 11 minutes (21:12 to 21:23). They ran with the commands of make eco-vt
+at commit 1c4799e, by hand, on the extraction that make eco-vt had written
+at 21:02 with the same extraction step.
 
 4 Sign-Off
 ==========
