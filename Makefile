@@ -63,11 +63,10 @@ finish: route
 # Timing ECO on the routed database
 # ------------------------------------------------------------------------------
 
-# Repairs the last setup and hold misses on the routed database of the flow
-# (flow/eco.tcl) and finishes the result to GDS as the flow variant eco, in
-# results/asap7/cpr_slice/eco. Each call starts again from the routed
-# database. Sign-off then reads it with VARIANT=eco (flow/signoff.sh) or
-# -D variant=eco. Detailed routing routes every net again (flow/eco.tcl).
+# The delivered layout is the flow variant eco, in results/asap7/cpr_slice/eco:
+# the routed database of the flow with the last setup misses mended by Vt
+# swaps (flow/eco.tcl), which move no cell and change no wire, finished to
+# GDS. The stage is kept by the content of its inputs like the flow's.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/cpr_slice/eco
 
 ORFS_ECO = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -77,27 +76,31 @@ ORFS_ECO = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: eco
-
-eco: route
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
+ECO_START = rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	cp $(RESULTS)/1_synth.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair ECO_STEP=repair
-	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
-	$(ORFS_ECO) do-finish do-gds
 
-# The same ECO by Vt swaps alone, which leaves every cell and wire in place.
-.PHONY: eco-vt
+ECO_STEP = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+.PHONY: eco eco-vt
 
 eco-vt: route
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/1_synth.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt ECO_STEP=vt
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_apply ECO_STEP=vt_apply
+	if ! $(STAMPS) current $(ECO_RESULTS) eco; then \
+		$(ECO_START) && \
+		$(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract && \
+		$(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_vt ECO_STEP=vt && \
+		$(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_vt_apply ECO_STEP=vt_apply && \
+		cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb && \
+		$(ORFS_ECO) do-finish do-gds && \
+		$(STAMPS) record $(ECO_RESULTS) eco; \
+	fi
+
+# An alternative to the Vt swaps that also repairs hold, by sizing and
+# buffering, and routes every net again. It writes the same variant and
+# leaves it unstamped, so that the next 'make eco-vt' replaces it.
+eco: route
+	$(ECO_START)
+	$(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+	$(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_repair ECO_STEP=repair
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 	$(ORFS_ECO) do-finish do-gds
 
@@ -105,12 +108,13 @@ eco-vt: route
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Builds every stage that is not current, then runs the sign-off command and
-# the project's own checks on the final database (flow/signoff.sh).
+# Builds every stage that is not current up to the delivered layout, the
+# ECO included, then runs the sign-off command, the project's own checks and
+# the hand-off views on it (flow/signoff.sh).
 .PHONY: signoff
 
-signoff: flow
-	sh flow/signoff.sh
+signoff: eco-vt
+	VARIANT=eco NUM_CORES=$(NUM_CORES) sh flow/signoff.sh
 
 # ------------------------------------------------------------------------------
 # CI flow and checks
@@ -177,7 +181,7 @@ ir-map:
 # and all are held to the netlist, the outline and the project's constraints
 # (flow/check_views.py).
 VIEW_DIR := $(CURDIR)/build/views
-VARIANT  ?= base
+VARIANT  ?= eco
 VIEW_RESULTS = $(WORK_HOME)/results/asap7/cpr_slice/$(VARIANT)
 VIEW_RAW     = $(WORK_HOME)/objects/asap7/cpr_slice/$(VARIANT)/views
 VIEW_SESSION = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \

@@ -4,15 +4,15 @@
 # Sign-off run and the project's own checks
 # ==============================================================================
 #
-# Runs on the final database that 'make flow' leaves, or with VARIANT=eco on
-# the one that 'make eco' leaves; RECORD=1 records the sign-off figures. Every check runs, even
+# Judges the delivered layout, the flow variant eco, or the variant that
+# VARIANT names. RECORD=1 records the sign-off figures. Every check runs, even
 # after a failure, and the script exits 1 if any of them failed. A sign-off
 # verdict of OPEN (every failure on the pending list) counts as run, not as
-# passed: the pending rows are printed with the verdict.
+# passed.
 
 set -u
 
-variant=${VARIANT:-base}
+variant=${VARIANT:-eco}
 results=build/cpr_slice/results/asap7/cpr_slice/$variant
 work=build/own_checks
 mkdir -p "$work"
@@ -44,26 +44,23 @@ if [ "${RECORD:-0}" = 1 ]; then
     record="--record"
 fi
 
-echo "==== signoff"
+for file in "$results/6_final.odb" "$results/6_final.v" "$results/6_final.spef"; do
+    if [ ! -f "$file" ]; then
+        echo "signoff.sh: $file is missing"
+        exit 1
+    fi
+done
+
+# The sign-off command runs in the background while the own checks that do
+# not need its results run beside it.
+echo "==== signoff (background, log $work/signoff.log)"
 signoff run signoff/cpr_slice.toml -D variant="$variant" --out build/signoff/cpr_slice -j "${SIGNOFF_JOBS:-4}" $record \
-    > "$work/signoff.log" 2>&1
-verdict=$(tail -n 1 "$work/signoff.log")
-echo "$verdict"
-case "$verdict" in
-    "SIGNOFF PASS"*) ;;
-    *) failed="$failed signoff" ;;
-esac
+    > "$work/signoff.log" 2>&1 &
+signoff_pid=$!
 
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
-
-for file in "$results/6_final.odb" "$results/6_final.v" "$results/6_final.spef"; do
-    if [ ! -f "$file" ]; then
-        echo "own checks: $file is missing"
-        exit 1
-    fi
-done
 
 check scan_shift  python3 tests/gatesim/run.py --netlist "$results/6_final.v" \
                       --check scan --work "$work/scan_shift"
@@ -80,6 +77,19 @@ check port_clocks make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/conf
                       WORK_HOME="$PWD/build/cpr_slice" FLOW_VARIANT="$variant" NUM_CORES=4 run \
                       RUN_SCRIPT="$PWD/flow/check_port_clocks.tcl" RUN_LOG_NAME_STEM=check_port_clocks \
                       CHECK_ODB="$PWD/$results/6_final.odb" CHECK_SPEF="$PWD/$results/6_final.spef"
+check views       make -s views VARIANT="$variant"
+
+# Sign-off verdict
+wait "$signoff_pid"
+echo "==== signoff"
+verdict=$(tail -n 1 "$work/signoff.log")
+echo "$verdict"
+case "$verdict" in
+    "SIGNOFF PASS"*) ;;
+    *) failed="$failed signoff" ;;
+esac
+
+# The drop map reads the activity that the sign-off run wrote.
 check ir_map      make -s ir-map VARIANT="$variant" IR_DIR="$PWD/$work/ir_map"
 
 echo "===="

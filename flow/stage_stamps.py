@@ -13,6 +13,13 @@ the stages before it):
                                          with every later stage
     stage_stamps.py record RESULTS_DIR STAGE
                                          after a stage has been built
+    stage_stamps.py current RESULTS_DIR STAGE
+                                         exits 0 if the stage's stamp
+                                         matches and its outputs exist
+
+The ECO stage branches off after routing into the results of its own flow
+variant, so it is stamped there and asked for with 'current'; the
+flow's own stages are not removed when it changes.
 
 Run from the project's root.
 
@@ -62,6 +69,16 @@ STAGES = [
       "6_final.def", "6_final.v", "6_final.gds", "6_final.spef"]),
 ]
 
+# Stage, the stage it starts from, input files, outputs in its own folder.
+BRANCHES = [
+    ("eco", "route",
+     ["Makefile#Timing ECO on the routed database", "flow/eco.tcl",
+      "flow/final_pre.tcl"],
+     ["5_4_eco.odb", "5_route.odb", "6_1_fill.odb", "6_final.odb",
+      "6_final.sdc", "6_final.def", "6_final.v", "6_final.gds",
+      "6_final.spef"]),
+]
+
 
 def section(path, title):
     """The lines of a make file under one ruled section title."""
@@ -80,27 +97,34 @@ def section(path, title):
     return "\n".join(found).encode()
 
 
+def content_hash(previous, patterns):
+    """The hash of a stage's inputs, chained to the stage before it."""
+    digest = hashlib.sha1(previous)
+    for pattern in patterns:
+        if "#" in pattern:
+            path, title = pattern.split("#")
+            digest.update(pattern.encode())
+            digest.update(section(path, title))
+            continue
+        files = sorted(glob.glob(pattern))
+        if not files:
+            sys.exit(f"stage_stamps: no file matches {pattern}")
+        for path in files:
+            digest.update(path.encode())
+            with open(path, "rb") as handle:
+                digest.update(handle.read())
+    return digest.hexdigest()
+
+
 def stage_hashes():
-    """The chained content hash of each stage."""
+    """The chained content hash of each stage and branch."""
     hashes = {}
-    previous = b""
+    previous = ""
     for name, patterns, _ in STAGES:
-        digest = hashlib.sha1(previous)
-        for pattern in patterns:
-            if "#" in pattern:
-                path, title = pattern.split("#")
-                digest.update(pattern.encode())
-                digest.update(section(path, title))
-                continue
-            files = sorted(glob.glob(pattern))
-            if not files:
-                sys.exit(f"stage_stamps: no file matches {pattern}")
-            for path in files:
-                digest.update(path.encode())
-                with open(path, "rb") as handle:
-                    digest.update(handle.read())
-        previous = digest.hexdigest().encode()
-        hashes[name] = previous.decode()
+        previous = content_hash(previous.encode(), patterns)
+        hashes[name] = previous
+    for name, start, patterns, _ in BRANCHES:
+        hashes[name] = content_hash(hashes[start].encode(), patterns)
     return hashes
 
 
@@ -141,9 +165,27 @@ def check(results):
     time.sleep(len(STAGES))
 
 
+def outputs_of(name):
+    for stage in STAGES + BRANCHES:
+        if stage[0] == name:
+            return stage[-1]
+    sys.exit(f"stage_stamps: unknown stage {name}")
+
+
+def current(results, name):
+    outputs = outputs_of(name)
+    path = stamp_path(results, name)
+    stored = open(path).read().strip() if os.path.exists(path) else ""
+    missing = [o for o in outputs if not os.path.exists(os.path.join(results, o))]
+    if stored != stage_hashes()[name] or missing:
+        print(f"stage_stamps: {name} is not current")
+        return 1
+    print(f"stage_stamps: {name} kept")
+    return 0
+
+
 def record(results, name):
-    if name not in dict((s[0], s) for s in STAGES):
-        sys.exit(f"stage_stamps: unknown stage {name}")
+    outputs_of(name)
     os.makedirs(os.path.join(results, "stamps"), exist_ok=True)
     with open(stamp_path(results, name), "w") as handle:
         handle.write(stage_hashes()[name] + "\n")
@@ -154,6 +196,8 @@ def main():
         check(sys.argv[2])
     elif len(sys.argv) == 4 and sys.argv[1] == "record":
         record(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 4 and sys.argv[1] == "current":
+        sys.exit(current(sys.argv[2], sys.argv[3]))
     else:
         sys.exit(__doc__)
 

@@ -10,12 +10,13 @@ design  = "design.json"
 # 52,000 cells and more take several minutes in each tool
 patience = 4
 
-# A routed database of another stage can be judged with -D final=NAME, for
-# the checks that need no GDS, and the timing ECO's result with
-# -D variant=eco (make eco).
+# The delivered layout is the ECO's result, the flow variant eco. The
+# flow's own result can be judged with -D variant=base, and a routed
+# database of another stage with -D final=NAME, for the checks that need no
+# GDS.
 [vars]
 final   = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/cpr_slice/results/asap7/cpr_slice/base/1_2_yosys.v"
