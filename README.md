@@ -23,24 +23,25 @@ the tap_out_ pins on the south edge.
 
 ## Current Sign-Off
 
-The RTL of commit d6c4915 with the flow of commit 1c4799e is signed off in
-run full10 (runs/full10.rst), with the benches, checks and documents of
-commit 1c4799e. Commit d6c4915 makes GROUP_ERRORS follow the count at any
-rate of dropped groups, where release 1.1 (tag release-1.1, run full9)
-returned the count from before the errors for as long as a group was
-dropped once a pclk cycle or faster (specification, section 1.3). Run
-full10 built every stage again from synthesis with `make flow NUM_CORES=8`
-from an empty build folder; its global route ran a second time after the
-clock slew step was given eight passes (commit 3be72c2). The routed
-database missed setup at SS by 16.4 ps, and the ECO stage `make eco-vt`
-(flow/eco.tcl, commit 1c4799e) swapped 23 cells to SLVT without moving a
-cell or changing a wire. The sign-off command on that result (`signoff run
-signoff/cpr_slice.toml -D variant=eco --record`) gave SIGNOFF PASS (29 checks passed, the lock
-check included), and the own checks of flow/signoff.sh all passed. The release run
-(`--release`) has not been made on run full10, so release 1.1 is still the
-last release. The ECO stage is part of the flow and runs at commit 1c4799e;
-no other ECO script or patch is kept. What is still open is listed under
-Status.
+The design is not signed off. The delivered layout is the flow variant eco,
+the routed database with its last setup misses mended by Vt swaps, and
+`make signoff` now builds it and judges it. No run of `make signoff` from a
+clean checkout has yet given SIGNOFF PASS with every own check passing, so
+the miss stands in signoff/pending.
+
+The figures below are those of run full10 (runs/full10.rst), on the RTL of
+commit d6c4915. That result was put together step by step: `make flow` from
+an empty build folder, its global route run a second time after the clock
+slew step was given eight passes (commit 3be72c2), the ECO stage started
+by hand (`make eco-vt`, commit 1c4799e), and the sign-off command
+(`signoff run signoff/cpr_slice.toml -D variant=eco --record`, SIGNOFF
+PASS, 29 checks passed) and the own checks run beside each other. The
+routed database before the ECO misses setup at SS by 16.4 ps (TNS
+-190.0 ps). Commit d6c4915 makes GROUP_ERRORS follow the count at any rate
+of dropped groups, where release 1.1 (tag release-1.1, run full9) returned
+the count from before the errors for as long as a group was dropped once a
+pclk cycle or faster (specification, section 1.3). Release 1.1 is still the
+last release.
 
 ## Targets and Results
 
@@ -108,8 +109,7 @@ hung on it, the write clock mux input hung from the BIST registers,
 synchronizer stages on one clock bin with nothing between them, leaf buffers
 moved to their registers and clock cells kept off the macro edges; the clock
 slew step and the repair of design rules and timing on global-route
-parasitics; routing without overflow or violation; GDS; the whole flow and
-sign-off from an empty build folder (runs full8 to full10); the IR map at
+parasitics; routing without overflow or violation; GDS; the whole flow from an empty build folder (runs full8 to full10); the IR map at
 1.25 times the peak load; the hand-off views with supply pins and an SDC for
 each mode (make views, run full10); an ECO stage of Vt swaps on the routed
 database (make eco-vt); the integration notes.
@@ -190,10 +190,6 @@ Open items and weaknesses:
 - OpenROAD writes two derate lines of 5_1_grt.sdc and one list of the
   global route database in an order that changes from run to run; the
   results are the same (runs/full8.rst).
-- In run full10, as in run full9, OpenROAD-flow-scripts ran the base
-  variant's final report and GDS merge again at the start of make signoff,
-  after the checkout had been fast-forwarded. The signed-off variant eco
-  was finished once, by make eco-vt.
 
 ## Repository
 
@@ -223,26 +219,29 @@ The project needs these tools installed, and installs none of them itself:
 
 ## Sign-off
 
-`make signoff` builds every stage whose inputs changed, then runs
-`sh flow/signoff.sh`: the sign-off command
-(`signoff run signoff/cpr_slice.toml`) and the project's own checks on the
-final database. Only SIGNOFF PASS counts as signed off. The own checks cover
-what the command does not measure, and each has a planted bad input that was
-seen to fail; they are listed in the following table. With RECORD=1 the
-sign-off command also writes its main figures to runs/signoff.csv (its
---record), which is then committed; later runs are held within 2% of it.
-SIGNOFF_JOBS sets the sign-off command's jobs (4 by default). On 8 threads,
-run full10's stages took about 3 hours to GDS (global route 56 minutes,
-detailed routing 77 minutes at up to 40 GB), the sign-off command
-32 minutes (-j 8) and the own checks 18 minutes, the IR map
-included.
+`make signoff` builds every stage whose inputs changed, up to the delivered
+layout, then runs `sh flow/signoff.sh` on it: the sign-off command
+(`signoff run signoff/cpr_slice.toml`), the project's own checks and the
+hand-off views. The delivered layout is the flow variant eco, which the ECO
+stage `make eco-vt` (flow/eco.tcl) makes from the routed database: it
+extracts the database, swaps cells on the failing setup paths to faster Vt
+flavours of the same outline, and finishes the result to GDS without moving
+a cell or changing a wire. Each stage, the ECO stage too, is kept by the
+content of its inputs (flow/stage_stamps.py). `make eco` repairs setup and
+hold by sizing and buffering instead and routes every net again; it writes
+the same variant, and the next `make eco-vt` replaces it.
 
-The last setup misses are mended on the routed database by `make eco-vt`
-(flow/eco.tcl), which extracts it, swaps cells on the failing paths to
-faster Vt flavours of the same outline, and finishes the result to GDS as
-the flow variant eco without moving a cell or changing a wire. `make eco`
-repairs setup and hold by sizing and buffering instead, and routes every net
-again. Sign-off then reads the variant with VARIANT=eco.
+Only SIGNOFF PASS counts as signed off. The sign-off command runs beside
+the own checks, and the IR map follows its verdict, because it reads the
+sign-off run's activity. The own checks cover what the command does not
+measure, and each has a planted bad input that was seen to fail; they are
+listed in the following table. With RECORD=1 the sign-off command also
+writes its main figures to runs/signoff.csv (its --record), which is then
+committed; later runs are held within 2% of it. SIGNOFF_JOBS sets the
+sign-off command's jobs (4 by default). On 8 threads, run full10's stages
+took about 3 hours to GDS (global route 56 minutes, detailed routing
+77 minutes at up to 40 GB), the sign-off command 32 minutes (-j 8) and the
+own checks 18 minutes, the IR map included.
 
 | Check | Script | Bad input |
 |---|---|---|
