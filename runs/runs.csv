@@ -46,3 +46,8 @@ full10-route,2026-12-25,3be72c2,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,rou
 full10-eco1,2026-12-25,48271a4,Vt-swap ECO on the routed database (make eco-vt),n/a,n/a,n/a,+0.0061,0.0,+0.0065 (FF),n/a,n/a,extracted: setup at SS -16.4 ps before; 23 cells to SLVT; 64 nets left open by the router's callbacks (sign-off routing and LVS failed)
 full10-eco,2026-12-25,1c4799e,Vt-swap ECO with the swaps made in a session of their own (steps vt and vt_apply),n/a,n/a,n/a,+0.0061,0.0,+0.0065 (FF),n/a,n/a,extracted: 23 cells to SLVT; no cell moved and no wire changed
 full10-final,2026-12-25,1c4799e,sign-off of the variant eco with --record and own checks,128969,22107,59,+0.0061,0.0,+0.0044 (FF all modes),0,0,SIGNOFF PASS (29 passed; lock included); IR at 1.25 times 2.757%/2.483%; port clocks 28.6 ps; own checks pass
+full10-make,2026-12-25,a2bd46c,make signoff on run full10's kept build folder,128969,22107,59,+0.0061,0.0,+0.0044 (FF all modes),0,0,flow stages kept by their stamps; ECO stage again (23 swaps); SIGNOFF PASS (30 passed; lock and record included); own checks and views pass
+full11-grt,2026-12-26,a2bd46c,global route in make signoff from an empty build folder,130351,21769,58,-0.0509,-2.61,+0.0095 (3366 hold buffers),0,n/a,clock tree database equal to run full10's; 58 min
+full11-route,2026-12-26,a2bd46c,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,router clean after 7 passes; 544137 um; 81 min at 40.2 GB
+full11-eco,2026-12-26,a2bd46c,ECO stage in make signoff,n/a,n/a,n/a,+0.0061,0.0,+0.0065 (FF),n/a,n/a,extracted: setup at SS -16.4 ps before; 23 cells to SLVT; 12 min with the finish
+full11-final,2026-12-26,a2bd46c,sign-off with --record and own checks and views in make signoff,128969,22107,59,+0.0061,0.0,+0.0044 (FF all modes),0,0,SIGNOFF PASS (28 passed; lock not applicable in the clone); own checks pass; 3 h 40 min in all

@@ -10,10 +10,11 @@ over APB. The slice is one flat level, cpr_slice, with ten SRAM macros, full
 scan, memory BIST, a 256-bit tap bus with its valid passing from north to
 south, and its own power grid on M8 and M9.
 
-![Run full10's final layout by unit: SRAM field in the middle, lanes either side, tap bus in magenta](runs/full10_overview.png)
+![Final layout by unit: SRAM field in the middle, lanes either side, tap bus in magenta](runs/full10_overview.png)
 
-The picture shows run full10's final database, 249.9 x 156.1 um, drawn by
-flow/layout_picture.tcl (PICTURE_OVERVIEW=1). The ten SRAM macros are dark
+The picture shows the final database, 249.9 x 156.1 um, drawn by
+flow/layout_picture.tcl (PICTURE_OVERVIEW=1) from run full10's; drawn from
+run full11's, the file was the same byte for byte. The ten SRAM macros are dark
 grey, with the eight symbol SRAMs in two rows in the middle field and the two
 gain RAMs on the north edge. Forward filters are blue and smoothers orange,
 one shade a lane with lane 0 darkest. Symbol bank logic is green, and the
@@ -23,62 +24,59 @@ the tap_out_ pins on the south edge.
 
 ## Current Sign-Off
 
-The design is not signed off. The delivered layout is the flow variant eco,
-the routed database with its last setup misses mended by Vt swaps, and
-`make signoff` now builds it and judges it. No run of `make signoff` from a
-clean checkout has yet given SIGNOFF PASS with every own check passing, so
-the miss stands in signoff/pending.
-
-The figures below are those of run full10 (runs/full10.rst), on the RTL of
-commit d6c4915. That result was put together step by step: `make flow` from
-an empty build folder, its global route run a second time after the clock
-slew step was given eight passes (commit 3be72c2), the ECO stage started
-by hand (`make eco-vt`, commit 1c4799e), and the sign-off command
-(`signoff run signoff/cpr_slice.toml -D variant=eco --record`, SIGNOFF
-PASS, 29 checks passed) and the own checks run beside each other. The
-routed database before the ECO misses setup at SS by 16.4 ps (TNS
--190.0 ps). Commit d6c4915 makes GROUP_ERRORS follow the count at any rate
-of dropped groups, where release 1.1 (tag release-1.1, run full9) returned
-the count from before the errors for as long as a group was dropped once a
-pclk cycle or faster (specification, section 1.3). Release 1.1 is still the
-last release.
+The RTL of commit d6c4915 is signed off in run full11 (runs/full11.rst):
+one `make signoff NUM_CORES=8 SIGNOFF_JOBS=8 RECORD=1` in a fresh clone of
+commit a2bd46c, with an empty build folder, built every stage from
+synthesis, the ECO stage included, and ended with SIGNOFF PASS (28 checks
+passed) and every own check passing, from 22:39 on 2026-12-25 to 02:19.
+The lock check was not applicable in that clone, which has no locked
+copy beside it; in this checkout it passes. The delivered layout is the
+flow variant eco: the routed database misses setup at SS by 16.4 ps (TNS
+-190.0 ps), and the ECO stage swaps 23 cells to SLVT, which moves no cell
+and changes no wire. Run full11 repeated run full10 figure for figure.
+Commit d6c4915 makes GROUP_ERRORS follow the count at any rate of dropped
+groups, where release 1.1 (tag release-1.1, run full9) returned the count
+from before the errors for as long as a group was dropped once a pclk cycle
+or faster (specification, section 1.3).
+Release 1.1 is still the last release; a release run on run full11 was
+not recorded with this commit.
 
 ## Targets and Results
 
-The targets of the specification and the measured results of run full10 are
+The targets of the specification and the measured results of run full11 are
 listed in the following table. The RTL is that of commit d6c4915, and the
-flow, ECO, sign-off command, benches and own checks those of commit 1c4799e.
+flow, ECO, sign-off command, benches and own checks those of commit a2bd46c.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off | setup +6.1 ps in func and mbist at SS; +240.7 ps at TT, +284.8 ps at FF; shift +4.68 ns (sign-off, extracted) | full10, 1c4799e |
-| Hold | met | +18.6 ps at SS, +11.8 ps at TT, +4.4 ps at FF in func, shift and mbist (sign-off) | full10, 1c4799e |
-| Port registers | within 30 ps of the mean arrival | clk 28.6 ps (SS), 11.2 ps (FF); pclk 14.5 ps, 8.0 ps (own check, final SPEF); sign-off port skew 36.2 ps at SS, over a set that includes the scan outputs | full10, 1c4799e |
-| Clock pin slew at TT | at most 60 ps | 33.4 ps (sign-off) | full10, 1c4799e |
-| Slew, capacitance | at most 320 ps | 0 pins over (sign-off electrical check) | full10, 1c4799e |
-| Throughput | 4.0 symbols a cycle | 4.0 (sign-off bench, test=workload) | full10, 1c4799e |
-| Size | 104,000 cells planned, at most 1.5 times that | 112,421 cells synthesized, 108,433 logic cells judged, 128,969 placed (sign-off size check passes) | full10, 1c4799e |
-| Outline | about 1.6:1 at 53%; die area at most 38,993 um2 (frozen at RTL freeze) | 249.858 x 156.060 um die, 38,992.8 um2, 1.601:1; 59.3% final (sign-off goal passes) | full10, 1c4799e |
-| SLVT share | at most 25% of cells | 12.79% (own check, final database) | full10, 1c4799e |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (sign-off wire lengths; own check) | full10, 1c4799e |
-| Routing | no overflow, DRC clean | global route 0 overflow; router 0 violations after 7 passes; sign-off routing: 0 shorts, 0 opens | full10, 1c4799e |
-| DRC, LVS | clean | DRC passes in the deck's 80 sampled windows; LVS 0 shorts and 0 opens (metal traced to pins; the kit has no LVS deck) | full10, 1c4799e |
-| Scan | 16 chains on clk, 1 on pclk | 624 flops on each clk chain, 176 on pclk; shift simulation through all 17 chains on the final netlist (own checks); 37 synchronizer pairs, each first stage followed on its chain by its second stage (scan stitch) | full10, 1c4799e |
-| Peak-load power | recorded | 82.2 mW at TT (0.7 V, 25 C) on the full-rate 16QAM workload, the peak load, an estimate with the typical-only SRAM models (sign-off; specification, section 13.7) | full10, 1c4799e |
-| Static IR drop at peak load | 2.4% per rail | VDD 2.37% (16.6 mV), VSS 2.12% (14.9 mV) (sign-off) | full10, 1c4799e |
-| Static IR drop at 1.25 times peak, per rail | under 3% | VDD 2.757% (19.3 mV), VSS 2.483% (17.4 mV), worst at the smoother gain RAM, an estimate with the typical-only SRAM models (own check, flow/ir_map.tcl) | full10, 1c4799e |
-| Scan shift power | recorded | 13.60 mW at TT at 100 MHz, final SPEF (own check) | full10, 1c4799e |
-| Memory BIST on the netlist | passes | passes on the final netlist (clean and with a planted fault) (own check) | full10, 1c4799e |
-| Coverage | 90% of lines and branches | 100% lines, 99.9% branches (sign-off) | full10, 1c4799e |
-| Mutants | 85% of 30, 70% of 20 in control | 100% in all, 95% in control with the extra bench (sign-off) | full10, 1c4799e |
-| Reset crossings | complete groups output after presetn, no group on a stale run, GROUP_ERRORS read as a held count | bench runs presetn_group_end and resets_together (in test=resets) pass, and fail on release 1.0's RTL; the GROUP_ERRORS proof passes, and fails on its four bad inputs (sign-off bench and faults; tests/crossing_checks) | full10, 1c4799e |
-| GROUP_ERRORS at any error rate | a held count within four pclk periods (interface, 4.1) | bench run group_errors_rate (in test=resets) passes, and fails on release 1.1's RTL (954 of 1,187 reads); the crossing proof's read_recent passes (sign-off bench and faults C3, C4; tests/crossing_checks) | full10, 1c4799e |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 0.96969 ns, slack >= 0 at sign-off | setup +6.1 ps in func and mbist at SS; +240.7 ps at TT, +284.8 ps at FF; shift +4.68 ns (sign-off, extracted) | full11, a2bd46c |
+| Hold | met | +18.6 ps at SS, +11.8 ps at TT, +4.4 ps at FF in func, shift and mbist (sign-off) | full11, a2bd46c |
+| Port registers | within 30 ps of the mean arrival | clk 28.6 ps (SS), 11.2 ps (FF); pclk 14.5 ps, 8.0 ps (own check, final SPEF); sign-off port skew 36.2 ps at SS, over a set that includes the scan outputs | full11, a2bd46c |
+| Clock pin slew at TT | at most 60 ps | 33.4 ps (sign-off) | full11, a2bd46c |
+| Slew, capacitance | at most 320 ps | 0 pins over (sign-off electrical check) | full11, a2bd46c |
+| Throughput | 4.0 symbols a cycle | 4.0 (sign-off bench, test=workload) | full11, a2bd46c |
+| Size | 104,000 cells planned, at most 1.5 times that | 112,421 cells synthesized, 108,433 logic cells judged, 128,969 placed (sign-off size check passes) | full11, a2bd46c |
+| Outline | about 1.6:1 at 53%; die area at most 38,993 um2 (frozen at RTL freeze) | 249.858 x 156.060 um die, 38,992.8 um2, 1.601:1; 59.3% final (sign-off goal passes) | full11, a2bd46c |
+| SLVT share | at most 25% of cells | 12.79% (own check, final database) | full11, a2bd46c |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 (sign-off wire lengths; own check) | full11, a2bd46c |
+| Routing | no overflow, DRC clean | global route 0 overflow; router 0 violations after 7 passes; sign-off routing: 0 shorts, 0 opens | full11, a2bd46c |
+| DRC, LVS | clean | DRC passes in the deck's 80 sampled windows; LVS 0 shorts and 0 opens (metal traced to pins; the kit has no LVS deck) | full11, a2bd46c |
+| Scan | 16 chains on clk, 1 on pclk | 624 flops on each clk chain, 176 on pclk; shift simulation through all 17 chains on the final netlist (own checks); 37 synchronizer pairs, each first stage followed on its chain by its second stage (scan stitch) | full11, a2bd46c |
+| Peak-load power | recorded | 82.2 mW at TT (0.7 V, 25 C) on the full-rate 16QAM workload, the peak load, an estimate with the typical-only SRAM models (sign-off; specification, section 13.7) | full11, a2bd46c |
+| Static IR drop at peak load | 2.4% per rail | VDD 2.37% (16.6 mV), VSS 2.12% (14.9 mV) (sign-off) | full11, a2bd46c |
+| Static IR drop at 1.25 times peak, per rail | under 3% | VDD 2.757% (19.3 mV), VSS 2.483% (17.4 mV), worst at the smoother gain RAM, an estimate with the typical-only SRAM models (own check, flow/ir_map.tcl) | full11, a2bd46c |
+| Scan shift power | recorded | 13.60 mW at TT at 100 MHz, final SPEF (own check) | full11, a2bd46c |
+| Memory BIST on the netlist | passes | passes on the final netlist (clean and with a planted fault) (own check) | full11, a2bd46c |
+| Coverage | 90% of lines and branches | 100% lines, 99.9% branches (sign-off) | full11, a2bd46c |
+| Mutants | 85% of 30, 70% of 20 in control | 100% in all, 95% in control with the extra bench (sign-off) | full11, a2bd46c |
+| Reset crossings | complete groups output after presetn, no group on a stale run, GROUP_ERRORS read as a held count | bench runs presetn_group_end and resets_together (in test=resets) pass, and fail on release 1.0's RTL; the GROUP_ERRORS proof passes, and fails on its four bad inputs (sign-off bench and faults; tests/crossing_checks) | full11, a2bd46c |
+| GROUP_ERRORS at any error rate | a held count within four pclk periods (interface, 4.1) | bench run group_errors_rate (in test=resets) passes, and fails on release 1.1's RTL (954 of 1,187 reads); the crossing proof's read_recent passes (sign-off bench and faults C3, C4; tests/crossing_checks) | full11, a2bd46c |
 
 The IR figures at 1.25 times rest on the flow's resistance for M8 and M9,
 which the kit does not give. With M7's resistance for both, as the sign-off
 IR check takes it, a probe on run full7 gave 2.954% on VDD and 2.662% on VSS
-(runs/ir_map_full7.rst); the probe was not repeated on runs full9 and
-full10.
+(runs/ir_map_full7.rst); the probe was not repeated on runs full9 to
+full11.
 
 ## Status
 
@@ -109,35 +107,37 @@ hung on it, the write clock mux input hung from the BIST registers,
 synchronizer stages on one clock bin with nothing between them, leaf buffers
 moved to their registers and clock cells kept off the macro edges; the clock
 slew step and the repair of design rules and timing on global-route
-parasitics; routing without overflow or violation; GDS; the whole flow from an empty build folder (runs full8 to full10); the IR map at
+parasitics; routing without overflow or violation; GDS; the whole flow from an empty build folder (runs full8 to full10);
+make signoff from a clean checkout with an empty build folder, the ECO
+stage, sign-off command, own checks and views included (run full11); the IR map at
 1.25 times the peak load; the hand-off views with supply pins and an SDC for
-each mode (make views, run full10); an ECO stage of Vt swaps on the routed
+each mode (make views, run full11); an ECO stage of Vt swaps on the routed
 database (make eco-vt); the integration notes.
 
 Open items and weaknesses:
 
-- Hold repair added 13,087 buffers in run full10 (9,721 at the clock tree,
+- Hold repair added 13,087 buffers in runs full10 and full11 (9,721 at the clock tree,
   3,366 at global route, where the repair stood at +2.3 ps on one scan
   input for most of its iterations). In run full7, with 12,996, two thirds
   were on scan chain links between flops under different clock gates,
   because the chains are stitched before the clock tree
-  (runs/hold_full7.rst); run full10's were not sorted by cause. Ordering each chain by leaf net would remove
+  (runs/hold_full7.rst); those of runs full10 and full11 were not sorted by cause. Ordering each chain by leaf net would remove
   most; not tried.
 - In run full7 the ten hung macro clock pins arrived 9 to 60 ps (SS) and
   29 to 65 ps (FF) after a target 50 ps ahead of their own registers: the
   hang buffer and its wire take 37 to 52 ps where the hook allows 20, and
   the lead is set at SS (runs/hold_full7.rst). Hold repair covers their
-  inputs. The hook is unchanged, and runs full9 and full10 were not
+  inputs. The hook is unchanged, and runs full9 to full11 were not
   measured.
-- Hold margin at FF is +4.4 ps. Run full10's ECO swapped 23 cells for
+- Hold margin at FF is +4.4 ps. The ECO stage swaps 23 cells for
   setup only (make eco-vt); make eco, which also repairs hold and routes
   every net again, has not been run on this design.
-- Ten clock tree nets stay over 42 ps at SS on global routes in run
-  full10: seven macro hang buffers (one at 83.9 ps) and two clock gates of
+- Ten clock tree nets stay over 42 ps at SS on global routes in runs
+  full10 and full11: seven macro hang buffers (one at 83.9 ps) and two clock gates of
   lane 1's forward filter, one at its largest size (83.4 ps) after splits
   below it, and one at 47.0 ps. Sign-off clock pin slew is 33.4 ps at
   TT.
-- The sign-off port skew at SS is 36.2 ps in run full10 (41.2 ps in run
+- The sign-off port skew at SS is 36.2 ps in runs full10 and full11 (41.2 ps in run
   full9), against its limit of 48.5 ps. The own port clock check of the
   specification's 30 ps reads 28.6 ps on clk at SS (28.5 ps in run full9),
   1.4 ps inside it.
@@ -238,10 +238,11 @@ measure, and each has a planted bad input that was seen to fail; they are
 listed in the following table. With RECORD=1 the sign-off command also
 writes its main figures to runs/signoff.csv (its --record), which is then
 committed; later runs are held within 2% of it. SIGNOFF_JOBS sets the
-sign-off command's jobs (4 by default). On 8 threads, run full10's stages
-took about 3 hours to GDS (global route 56 minutes, detailed routing
-77 minutes at up to 40 GB), the sign-off command 32 minutes (-j 8) and the
-own checks 18 minutes, the IR map included.
+sign-off command's jobs (4 by default). On 8 threads, run full11 took
+3 hours to GDS (global route 58 minutes, detailed routing 81 minutes at up
+to 40 GB, the ECO stage 12 minutes), then 36 minutes for the sign-off
+command (-j 8) with the own checks and views beside it, and 3 minutes for
+the IR map: 3 hours 40 minutes in all.
 
 | Check | Script | Bad input |
 |---|---|---|
@@ -263,9 +264,9 @@ as pg_pin groups. Each corner and each mode is written in a session of its
 own (flow/views.tcl, flow/views_sdc.tcl, flow/lib_pg_pins.py,
 flow/lef_supply_openings.py), and flow/check_views.py then holds them to the
 netlist, the outline, the constraints and each other (tests/view_checks
-lists its items). Run full10's views passed it (make views VARIANT=eco,
-21:24 to 21:33 on 2026-12-25, 778 signal pins, 198 straps of each rail on
-M9, 754 of 754 tables faster at FF). The integration notes, section 5, say what the chip
+lists its items). Run full11's views, built inside make signoff, passed it
+(778 signal pins, 198 straps of each rail on M9, 754 of 754 tables faster
+at FF). The integration notes, section 5, say what the chip
 must connect.
 
 Two analysis scripts read a finished run without judging it:
