@@ -30,7 +30,7 @@ commit a2bd46c, with an empty build folder, built every stage from
 synthesis, the ECO stage included, and ended with SIGNOFF PASS (28 checks
 passed) and every own check passing, from 22:39 on 2026-12-25 to 02:19.
 The lock check was not applicable in that clone, which has no locked
-copy beside it; in this checkout it passes. The delivered layout is the
+copy beside it; the release run from this checkout passed it. The delivered layout is the
 flow variant eco: the routed database misses setup at SS by 16.4 ps (TNS
 -190.0 ps), and the ECO stage swaps 23 cells to SLVT, which moves no cell
 and changes no wire. Run full11 repeated run full10 figure for figure.
@@ -38,8 +38,8 @@ Commit d6c4915 makes GROUP_ERRORS follow the count at any rate of dropped
 groups, where release 1.1 (tag release-1.1, run full9) returned the count
 from before the errors for as long as a group was dropped once a pclk cycle
 or faster (specification, section 1.3).
-Release 1.1 is still the last release; a release run on run full11 was
-not recorded with this commit.
+The release run (`--release`) on run full11 gave SIGNOFF PASS (30 passed,
+the lock and the record included), and the result is tagged release-1.2.
 
 ## Targets and Results
 
@@ -147,8 +147,6 @@ Open items and weaknesses:
   swaps, and vt_apply makes them in a session without a router or
   parasitics estimate, checking every routed net's wire. The cause inside
   OpenROAD was not found.
-- The release run (`--release`) was not made on run full10, so no release
-  tag follows release 1.1.
 - After the clock slew step's edits, repair_timing stopped with EST-0104
   (inconsistent parasitics state) unless a placement estimate and a
   global-route estimate ran first; flow/grt_post.tcl does so. The cause was
